@@ -12,16 +12,22 @@ STAGE := scripts/stage.sh
 
 # Sign-off runs write to build/signoff unless SIGNOFF_OUT names another folder. NUM_CORES is part of
 # every flow stage's key, so a sign-off run on fewer threads sets SIGNOFF_JOBS instead.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= $(NUM_CORES)
-SIGNOFF := signoff run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_FLAGS)
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the full list goes on the
 # command line, which make lets win over the platform's assignment.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+# Detailed routing runs alone on the machine, on a thread count of its own; like NUM_CORES it is part
+# of its stage's key, since the router's result depends on it.
+ROUTE_CORES ?= 12
+ORFS_CALL = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(1) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS := $(call ORFS_CALL,$(NUM_CORES))
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/floorplan_post.tcl \
@@ -60,7 +66,7 @@ grt: cts
 
 route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMP_DIR)/grt.key -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(call ORFS_CALL,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and netlist, then the GDS
 finish: route

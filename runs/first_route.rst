@@ -110,9 +110,11 @@ constrained  error  the same
 exceptions   error  the same
 gatesim      fail   23 of 24 items: every run passes on the synthesized netlist from all four starts, and every run
                     but ``reset_both`` on this netlist; that one fails from all four starts with
-                    ``ring_out_valid is 1 two cycles after an idle input cycle`` right after the resets end
-                    (9,203 ns). ``equiv`` finds this netlist equal to the synthesized one, so we suspect a
-                    race across the clock tree's buffers in the zero-delay simulation, but have not shown it
+                    ``ring_out_valid is 1 two cycles after an idle input cycle`` at 9,243 ns, before the
+                    first reset of its first round. Cause (found later, see below): the bench drives
+                    ``scan_en`` at random in that phase, which on this netlist shifts the scan chains, and
+                    ``ring_out_valid`` loads its chain neighbour ``u_ring.ring_out_data[18]``. The bench's
+                    ring monitor still judged idle frames then
 rtl          fail   7,262 of 13,285 registers and 308 of 1,947 memory inputs not proved equal to the RTL;
                     893 RTL registers and 464 netlist registers have no partner by name (for example
                     ``u_output.stored`` and ``u_array.g_bank[0].u_bank.rd_slot_q``), so synthesis renames or
@@ -133,3 +135,16 @@ check                        result
 ``clock_report.py``          pass (figures above)
 ``pin_access.py``            not run: no detailed route
 ============================ ======================================================================
+
+The gate-level failure of ``reset_both`` was traced after this run by probing both netlists from the
+same bench state. The two simulations part at the ``ring_clk`` edge of 9,195 ns, the step in which the
+bench sets ``scan_en`` to a random 1. On the synthesized netlist ``scan_en`` only opens clock gates,
+while on this netlist it is the SE pin of every SDFHx1, so chain 15 shifts and ``ring_out_valid``
+(position 653) takes the inverted value of ``ring_out_data[18]`` (position 652). The zero-delay
+simulation sees no clock-tree depth, since the flattened netlist folds the tree's buffers into the clock
+nets, so no race is involved. The interface says that both resets must follow a scan shift, so the
+bench now leaves random and idle ring frames unjudged from the first sample with ``scan_en`` at 1 until
+the ring reset. With that change, and with ``scan_en`` held at 0 as a second probe, ``reset_both``
+passes on this netlist from all four starts. One weakness of the bench stays: ``scan_en`` changes at a
+falling ``clk`` edge that coincides with a rising ``ring_clk`` edge, which decides only whether the shift
+starts one ring cycle earlier or later.
