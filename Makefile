@@ -35,6 +35,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/check_placement.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
+DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
 .PHONY: all synth floorplan place cts grt route finish handoff layout-image cases bench mutants coverage early check-floorplan \
   signoff check-layout ci clean-flow
@@ -65,7 +66,7 @@ grt: cts
 	  $(ORFS) do-5_1_grt
 
 route: grt
-	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMP_DIR)/grt.key -- \
+	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMP_DIR)/grt.key $(DETAIL_ROUTE_INPUTS) -- \
 	  $(call ORFS_CALL,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and netlist, then the GDS
