@@ -9,7 +9,7 @@ CHECKS_BUILD ?= $(BUILD)/checks
 OPENROAD_PYTHON := openroad -python -exit -no_splash
 
 .PHONY: checks checks-selftest check-xcheck check-slvt check-utilization check-sram check-pin-access \
-  check-clock-report
+  check-clock-report drc-summary
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -34,6 +34,10 @@ check-sram:
 check-pin-access:
 	$(OPENROAD_PYTHON) scripts/pin_access.py -- --odb $(CHECKS_ROUTED) --log $(CHECKS_ROUTE_LOG) --drc $(CHECKS_DRC)
 
+# Router markers by rule, layer and place (a report, not a pass or fail of the layout)
+drc-summary:
+	$(OPENROAD_PYTHON) scripts/drc_summary.py -- --odb $(CHECKS_ROUTED) --drc $(CHECKS_DRC)
+
 check-clock-report:
 	@mkdir -p $(CHECKS_BUILD)
 	$(OPENROAD_PYTHON) scripts/clock_report.py -- --odb $(CHECKS_ODB) --sdc $(CHECKS_SDC) --log $(CHECKS_BUILD)/clock_report
@@ -46,4 +50,5 @@ checks-selftest:
 	tests/checks/sram_count/run.sh $(CHECKS_ODB) || status=1; \
 	tests/checks/pin_access/run.sh $(CHECKS_ROUTED) $(CHECKS_ROUTE_LOG) $(CHECKS_DRC) || status=1; \
 	tests/checks/clock_report/run.sh $(CHECKS_ODB) $(CHECKS_SDC) || status=1; \
+	tests/checks/drc_summary/run.sh $(CHECKS_ROUTED) $(CHECKS_DRC) || status=1; \
 	exit $$status
