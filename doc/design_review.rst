@@ -150,7 +150,7 @@ Bench runs are those of ``tb/colusa_bpd_tb.sv`` (``+test=NAME``), and self-tests
 and P4 included.
 The first synthesis and the first floorplan have run. Synthesis gives 62,282 cells against the 42,000 of
 the plan, with nothing added or removed to reach a size, and ``runs/first_synthesis.rst`` records the
-split by unit, the repair unit included. After global routing of the first routed run, 107 hold cells drive SRAM inputs and 7,583 more sit
-mostly in scan links (``runs/unit_cells.rst``), so the 5,000 cells budgeted for SRAM hold went almost
-entirely to the chains.
+split by unit, the repair unit included. In the final database of the first whole sign-off run
+(``runs/first_signoff.rst``), 149 hold cells drive SRAM inputs and 7,218 more sit mostly in scan links
+(``runs/unit_cells.rst``), so the 5,000 cells budgeted for SRAM hold went almost entirely to the chains.
 

@@ -1,9 +1,9 @@
 # Colusa-BPD detailed routing settings
 
 # Detailed routing
-# The first whole pass stops the router after its first iteration. The first iteration took 39 minutes
-# on 12 threads, and the second would have taken about 70, so the remaining markers stand as router
-# violations in the run record (runs/first_signoff.rst).
+# The first whole pass stops the router after iterations 0 and 1 (the end iteration counts from 0).
+# They took 39 and 59 minutes on 12 threads and left 6,932 markers, which stand as router violations
+# in the run record (runs/first_signoff.rst).
 export OR_SEED = 7
 export DETAILED_ROUTE_END_ITERATION = 1
 export DETAILED_ROUTE_ARGS = -or_seed $(OR_SEED) -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -17,11 +17,19 @@ full pass 1 (1eeac94)   global route, pin access    +19.4     0        -44.7    
 full pass 2 (d0bc62b)   global route, pin access    +32.6     0        +9.8        n/a        n/a     n/a          n/a     first_full_pass
 full pass 3 (c27446e)   detailed route, stopped     +6.6      0        +10.0       0          50,471  19,759       70,895  first_route
 trial of the fixes      detailed route, stopped     +9.0      0        +10.0       0          41,212  n/a          n/a     first_route
+full pass 4 (64d2004)   GDS, whole sign-off run     +7.8      0        +2.5        0          6,932   19,594       70,763  first_signoff
+register-keeping trial  global route                +1.4      0        n/a         0          n/a     19,965       n/a     first_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
 with the hold margin of the flow), full pass 3 after the repair at global route, and its DRC count is the
-router's after its first iteration. No run has a routed database, GDS or whole sign-off run yet.
+router's after its first iteration. Full pass 4 gives the sign-off command's slack with extracted
+parasitics and the router's markers after its second iteration; its area is standard cells (fill, taps
+and decap left out) and macros. The register-keeping trial is the synthesis change that
+``runs/first_signoff.rst`` proposes, taken to global routing only; its area is the flow's figure, taps
+included, which is 19,752 um2 for full pass 4.
 
 Report excerpts kept here: ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
-pass 3 after global routing) and ``colusa_bpd.png`` (the same database).
+pass 4, final database), ``first_signoff_report.txt`` (the sign-off command's output on full pass 4),
+``signoff.csv`` (its main figures, written by ``signoff run --record``) and ``colusa_bpd.png`` (full
+pass 4, final database).

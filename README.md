@@ -9,57 +9,66 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 ![Layout](runs/colusa_bpd.png)
 
-The picture is the database after global routing of the run in `runs/first_route.rst` (commit c27446e).
+The picture is the final database of the first whole sign-off run (`runs/first_signoff.rst`), built at commit 64d2004.
 
 ## Targets and results
 
-Figures are from the run of commit c27446e, taken through the clock tree and global routing (`runs/first_route.rst`),
-and from a clean-checkout CI run (`make ci`) of the same commit for the bench, coverage and mutants. Detailed routing of that run was
-stopped in its second iteration, so there is no routed database, GDS or whole `signoff run` yet, and nothing here is signed off.
+Figures are from the layout built at commit 64d2004 with `make signoff` and from the whole `signoff run` on it
+(verdict SIGNOFF OPEN, `runs/first_signoff_report.txt`); later commits change only documents, comments in the
+router settings and the list of open items. The router was stopped after its second iteration, so the layout
+still holds router markers, and nothing here is signed off.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +6.6 ps, TNS 0 after global routing (placement parasitics) | `runs/first_route.rst` |
-| hold at FF | no violation | at least +10.0 ps after global routing (the repair margin) | `runs/first_route.rst` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.8 ps, extracted, both modes | `signoff run` (slack) |
+| hold at FF | no violation | +2.5 ps, extracted, both modes | `signoff run` (slack) |
 | min-sum iteration, full graph | at most 640 cycles | 592 | bench `+test=workload` |
 | peeling, per popped check | at most 8 cycles | 8 | bench `+test=workload` |
-| size | about 50,000 cells (estimate), ceiling 100,000 | 62,817 synthesized, 70,895 after global routing, LANES = 8 | `runs/unit_cells.rst` |
+| size | about 50,000 cells (estimate), ceiling 100,000 | 62,593 synthesized, 70,763 in the final database, LANES = 8 | `runs/unit_cells.rst` |
 | SRAM macros | 22 | 22, upright, pins facing as planned | `scripts/sram_count.py`, `scripts/check_floorplan.py` |
 | outline | 1.4:1, long side north | 239.652 x 171.180 um, 1.400 | `scripts/check_floorplan.py` |
-| starting utilization | 50% | 44.4% from synthesis (the check-list RAM sets the height), 49.9% after global routing | `doc/plan.rst` |
-| signal layers | M1 to M7, nothing on M8/M9 | M1 to M7 | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 6.8% (4,829 of 70,895) | `scripts/slvt_share.py` |
-| scan | 16 chains, none mixing domains | 15 core chains of 840 or 841 flops, one ring chain of 663; shift simulation passes on the netlist after global routing | `scripts/scan_shift.py` |
+| starting utilization | 50% | 44.4% from synthesis (the check-list RAM sets the height), 49.9% final | `doc/plan.rst` |
+| signal layers | M1 to M7, nothing on M8/M9 | M2 to M7 | `signoff run` (routing) |
+| SLVT share | at most 32% of cells | 6.8% (4,818 of 70,763) | `scripts/slvt_share.py` |
+| scan | 16 chains, none mixing domains | 15 core chains of 840 or 841 flops, one ring chain of 663; shift simulation passes on the final netlist | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown after reset | none unknown | `scripts/xcheck.py` |
-| clock skew | (no limit of its own) | 59.5 ps (slow), 34.1 ps (fast) over registers and SRAM clock pins | `scripts/clock_report.py` |
-| static IR drop | at most 2% per rail | not run (needs the routed database) | |
-| pin access at macros and boundary | no violation | the router's pin access finds every pin; detailed routing not finished | `runs/first_route.rst` |
-| routing | no violation | 50,471 violations after the first iteration, run stopped | `runs/first_route.rst` |
-| bench | every run passes | 12 of 12 on RTL | `make bench` |
+| clock skew | (no limit of its own) | 70.1 ps (slow), 39.6 ps (fast) over registers and SRAM clock pins | `scripts/clock_report.py` |
+| clock slew | at most 60 ps | 68.5 ps at 16 register clock pins (typical corner) | `signoff run` (clocks) |
+| power | (reported) | 155.0 mW on the workload, 138.3 mW of it the memories' stated figures | `signoff run` (power) |
+| static IR drop | at most 2% per rail | 1.07% (7.5 mV) | `signoff run` (ir) |
+| pin access at macros and boundary | no violation | every pin has an access point; 4 router shorts at one pin of lane 6's message RAM | `scripts/pin_access.py` |
+| routing | no violation | 6,932 router markers after two iterations; the recheck finds 4,592 rule violations and 311 shorts, no open net | `runs/first_signoff.rst` |
+| DRC, LVS | no violation | 80 deck violations in the windows checked; 272 shorts traced in the GDS | `signoff run` (drc, lvs) |
+| bench | every run passes | 12 of 12 on RTL, and on the synthesized and final netlists from four starts each | `signoff run` (bench, gatesim) |
 | mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20), every survivor proven equivalent or explained | `tb/README.rst` |
-| coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | `make coverage` |
+| coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`, three
-review rounds and the findings of the first full run), the reference model, the whole RTL at full size, the twelve-run bench,
-coverage and mutants above their bars, both SDC modes, scan (swap after the floorplan, 16 chains stitched after global
-placement), the clock trees with the SRAM clock pins on register leaves, and the flow through global routing with no overflow
-and timing met with placement parasitics. Our own checks pass where they can run: four-state reset, SLVT share, utilization,
-outline and pins, SRAM count, chains and the scan shift simulation on the netlist after global routing. On that database
-`signoff run --only` passes equiv, structure, size, placement, macros and, after the fixes of commit e95ca87, crossings.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`), the
+reference model, the whole RTL at full size, the twelve-run bench, coverage and mutants above their bars, both SDC
+modes, scan (swap after the floorplan, 16 chains stitched after global placement), the clock trees with the SRAM
+clock pins on register leaves, and the flow to a routed and streamed layout that `make signoff` rebuilds. On that
+layout the whole `signoff run` passes 23 checks, among them slack at every corner in both modes, power, IR drop,
+equiv, gatesim, crossings, structure, grid, placement and macros. Our own checks pass: four-state reset, SLVT share,
+utilization, outline and pins, SRAM count, chains, clock report and the scan shift simulation on the final netlist.
 
-Open, in `signoff/pending`: detailed routing (50,471 router violations after the first iteration, mostly M2 and M3; the
-first fixes, a lower placement density, cell padding and global-route layer adjustments, are in the flow and cut that to 41,212
-in a trial, `runs/first_route.rst`), and so the GDS, the final netlist, parasitics, timing at both corners,
-power, IR drop, DRC, LVS, the final pin-access count and a whole `signoff run`. On the netlist after global routing, the gate-level bench fails
-`reset_both` from every start (cause not found), and the comparison with the RTL leaves 7,262 registers unproved, with 893
-RTL registers that have no partner by name. Hold repair put 7,583 cells into scan
-links, against 107 at SRAM inputs. The first synthesis is 26% above the planned size; we keep eight lanes because the
-640-cycle iteration needs them. Some legal graphs cannot meet the 640-cycle iteration on this architecture (for example
-graphs whose degree-12 checks cannot be separated by layering); the specification lists them as a limitation. The
-counter bypass is reached only by a check list that names one check twice, and its peeling half is untested. The optional
-placement-improvement step of the flow crashes on this floorplan and is switched off (`runs/first_placement.rst`).
+Open, in `signoff/pending` (`runs/first_signoff.rst` gives causes and first fixes):
+- routing, DRC and LVS: the router ran two iterations (40,393 and then 6,932 markers) and was stopped; the next pass
+  lets it converge. Our pin-access check fails on 4 router shorts at one message-RAM pin.
+- rtl: 7,259 registers not proved, because synthesis folds the lanes' equal registers into lane 0's and widens small
+  register arrays. A synthesis that keeps every register passes rtl, equiv and gatesim after global routing in a
+  trial, and is the first fix of the next pass.
+- clocks: clock slew of 68.5 ps at 16 register clock pins at the typical corner.
+- electrical: 3 pins over the 0.32 ns slew limit, and 8 scan ports with no port buffer because the scan stitch wires
+  them after the flow buffers the ports.
+
+Also open: hold repair puts about 7,200 cells into scan links, against 149 at SRAM inputs. The first synthesis is 26%
+above the planned size; we keep eight lanes because the 640-cycle iteration needs them. Some legal graphs cannot meet
+the 640-cycle iteration on this architecture (for example graphs whose degree-12 checks cannot be separated by
+layering); the specification lists them as a limitation. The counter bypass is reached only by a check list that
+names one check twice, and its peeling half is untested. The optional placement-improvement step of the flow crashes
+on this floorplan and is switched off (`runs/first_placement.rst`). `make handoff` has not run yet.
 
 RTL freeze is declared at commit a8b75f2. The frozen outline is a die of 239.652 x 171.180 um (41,024 um2)
 and a core of 235.332 x 166.860 um (39,267 um2), set by the height of the upright check-list RAM; the
@@ -97,8 +106,9 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 | `make ci` | the test command: model self-test, bench, coverage, mutants, flow through placement, early sign-off, floorplan check |
 | `make` | the flow to the final database and GDS (`build/flow`), each stage redone only when its inputs change |
 | `make grt` | the flow through global routing, where ideas are judged |
-| `make signoff` | the flow, then the whole `signoff run` and our own checks (`make checks`, `make check-scan`, `make check-layout`); not run whole yet |
+| `make signoff` | the flow, then the whole `signoff run` and our own checks (`make checks`, `make check-scan`, `make check-layout`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, constraints and pin order in `build/flow/handoff` (not run yet: it needs the final database) |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` alone |
 | `make checks-selftest`, `make check-scan-selftest` | the bad-input tests of our own checks |
+| `make drc-summary` | the router's markers by rule, layer and place |
 | `make cases` | regenerate `tests/cases` from the model |
