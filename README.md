@@ -68,7 +68,10 @@ above the planned size; we keep eight lanes because the 640-cycle iteration need
 the 640-cycle iteration on this architecture (for example graphs whose degree-12 checks cannot be separated by
 layering); the specification lists them as a limitation. The counter bypass is reached only by a check list that
 names one check twice, and its peeling half is untested. The optional placement-improvement step of the flow crashes
-on this floorplan and is switched off (`runs/first_placement.rst`). `make handoff` has not run yet.
+on this floorplan and is switched off (`runs/first_placement.rst`). The target `make handoff` has not run as a
+whole; its two abstract steps ran on the final database of 64d2004, one corner a session (clock-to-output of
+`cor_valid` 489 ps in the slow view, 274 ps in the fast one). Those views are written from an SDC with driving cells,
+which adds the driver's delay to every arc; the hand-off needs an SDC without them.
 
 RTL freeze is declared at commit a8b75f2. The frozen outline is a die of 239.652 x 171.180 um (41,024 um2)
 and a core of 235.332 x 166.860 um (39,267 um2), set by the height of the upright check-list RAM; the
@@ -107,7 +110,7 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 | `make` | the flow to the final database and GDS (`build/flow`), each stage redone only when its inputs change |
 | `make grt` | the flow through global routing, where ideas are judged |
 | `make signoff` | the flow, then the whole `signoff run` and our own checks (`make checks`, `make check-scan`, `make check-layout`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, constraints and pin order in `build/flow/handoff` (not run yet: it needs the final database) |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, constraints and pin order in `build/flow/handoff` (not run whole yet) |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` alone |
 | `make checks-selftest`, `make check-scan-selftest` | the bad-input tests of our own checks |
 | `make drc-summary` | the router's markers by rule, layer and place |
