@@ -23,16 +23,16 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Detailed routing runs alone on the machine, on a thread count of its own; like NUM_CORES it is part
 # of its stage's key, since the router's result depends on it.
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 14
 ORFS_CALL = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(1) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS := $(call ORFS_CALL,$(NUM_CORES))
 
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/floorplan_post.tcl \
   flow/scan_swap.tcl flow/check_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/check_placement.tcl
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_ports.tcl flow/check_placement.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
@@ -75,14 +75,16 @@ finish: route
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views for chip integration
-# Each corner's timing view is written in a session of its own, since with both corners loaded the fast
-# view takes the slow corner's clock-to-output.
+# Each corner's timing model is written in a session of its own, since with both corners loaded the fast
+# model takes the slow corner's clock-to-output, and from the functional constraints without their driving
+# cell (flow/handoff_views.tcl).
 HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl CORNERS=$(1) RUN_LOG_NAME_STEM=handoff_$(1)
 handoff: finish
 	@mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/colusa_bpd_slow.lib $(RESULTS)/colusa_bpd_fast.lib $(RESULTS)/colusa_bpd.lef $(HANDOFF)/
+	$(call HANDOFF_VIEWS,slow)
+	$(call HANDOFF_VIEWS,fast)
+	cp $(RESULTS)/colusa_bpd_slow.lib $(RESULTS)/colusa_bpd_fast.lib $(RESULTS)/colusa_bpd.lef $(RESULTS)/colusa_bpd_views.sdc $(HANDOFF)/
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
 	cp constraints/colusa_bpd_func.sdc constraints/colusa_bpd_shift.sdc flow/pin_order.txt $(HANDOFF)/
 	@ls -l $(HANDOFF)

@@ -554,8 +554,9 @@ Clock tree
 branches east and west to the lanes, the peeling engine and the repair unit. Every unit sits behind its
 own clock gates, so idle units (peeling during min-sum, repair in most windows) stop their clocks. The
 target skew is 30 ps, and we expect an insertion delay of 150 to 200 ps at SS (an estimate until CTS). The
-SRAM clock pins join the register tree at nearby leaf buffers after CTS, so they are not balanced on a
-separate macro tree and their latency follows the flops that drive them. Setup and hold at the macro pins
+SRAM clock pins join the register tree after CTS, each through a buffer of its own at the level of the
+nearby leaf buffers, so they are not balanced on a separate macro tree and their latency follows the flops
+that drive them. Setup and hold at the macro pins
 are then checked with propagated clocks.
 
 The clock tree stage runs in this order:
@@ -564,11 +565,15 @@ The clock tree stage runs in this order:
    ``wclk`` of each regfile) off their nets and sets the clock wire estimate to M5 (19 ohm/um against the
    platform's 51), where the tree is routed.
 2. The tree builder builds ``clk`` and ``ring_clk`` from LVT ``BUFx12``, ``BUFx8`` and ``BUFx4`` buffers.
-3. ``flow/cts_post.tcl`` hangs every SRAM clock pin on the nearest leaf net of its own clock net's tree,
-   never across a clock gate, so the macro keeps its clock and takes the latency of the flops around it.
+3. ``flow/cts_post.tcl`` finds the nearest leaf buffer of each SRAM clock pin's own clock net, never
+   across a clock gate, and hangs the pin on a ``BUFx12`` of its own beside the macro, fed from the net
+   that feeds that leaf buffer. The macro keeps its clock and takes the latency of the flops around it. A
+   clock pin of 25 fF hung directly on a leaf net took that leaf's clock slew to 68.5 ps at the typical
+   corner in the first whole sign-off run, over the 60 ps limit (``runs/first_signoff.rst``).
 4. The constraints are read again with the tree marked built, so the port budgets count from the mean
    clock arrival, and timing is repaired at the slow and fast corners together with a hold margin of
-   20 ps.
+   10 ps. Every scan port that no longer meets a buffer of its own then gets one
+   (``flow/scan_ports.tcl``).
 5. Every clock net gets the double-spacing rule.
 
 ``scripts/clock_report.py`` reports insertion delay and skew for each clock and corner, with register
@@ -599,7 +604,9 @@ wider, which adds about 970 um2, or 2.5% of the core. No ASAP7 scan flop has an 
 is why every reset in the RTL is synchronous behind a ``bpd_sync`` chain.
 
 After global placement, ``flow/scan_stitch.tcl`` stitches the chains by location and writes them,
-in order, to ``scan_chains.tsv`` beside the databases.
+in order, to ``scan_chains.tsv`` beside the databases. The flow has buffered its ports before the stitch
+wires the scan ports, so the stitch puts a ``BUFx4`` between every scan port and its chain
+(``flow/scan_ports.tcl``), and the clock tree stage puts one back wherever repair left a port without.
 
 ========= ============ ============ ================================================================
 chain     clock        flops        region

@@ -40,6 +40,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Every RTL register stays a register of its own (see the file).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 
 # Scan readiness
 # DFFHQx4 has no scan twin, so the root Makefile adds it to DONT_USE_CELLS on the command line (the

@@ -46,7 +46,12 @@ proc net_driver_xy {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Each SRAM clock pin joins the nearest leaf of its own clock net's tree
+# Each SRAM clock pin gets a BUFx12 of its own beside the macro, fed from the net that feeds the nearest
+# leaf buffer of its clock's tree, so the pin is clocked at the leaves' level. A pin of 25 fF hung directly on a
+# leaf net took that leaf's clock slew to 68.5 ps at the typical corner, over the 60 ps limit
+# (runs/first_signoff.rst).
+set sram_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_clock_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -64,8 +69,38 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "Clock tree: $inst_name $pin_name on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  # The branch that feeds the chosen leaf: the input net of the leaf's driver, or the leaf itself when the
+  # port drives it directly
+  set branch $best
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set branch [$input getNet]
+      }
+    }
+  }
+  set name "clkbuf_sram_$sram_clock_index"
+  set buffer [odb::dbInst_create $block $sram_clock_buffer $name]
+  set net [odb::dbNet_create $block "clknet_sram_$sram_clock_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Beside the pin, just outside the macro's west or east edge; detailed placement legalizes it
+  set macro_box [$inst getBBox]
+  set halo [expr {round(2.5 * $dbu)}]
+  if {abs($pin_x - [$macro_box xMin]) <= abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $halo - [$sram_clock_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$sram_clock_buffer getWidth]))}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr sram_clock_index
+  puts "Clock tree: $inst_name $pin_name on $name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
 # Port budgets follow the tree
@@ -81,6 +116,11 @@ set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_L */HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing_helper
 set_dont_use $delay_cells
+
+# Every scan port still meets a buffer after repair (flow/scan_ports.tcl)
+source [file join [file dirname [info script]] scan_ports.tcl]
+puts "Scan ports: [buffer_scan_ports $block] buffers added after repair"
+
 detailed_placement
 check_placement -verbose
 

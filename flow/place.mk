@@ -6,6 +6,11 @@
 # beside every cell in detailed placement leaves room for pin access.
 export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Repair of slew and capacitance after placement and after global routing aims 20% under the Liberty
+# limits, since the estimates there ran short of extraction: a scan input reached 0.368 ns against the
+# 0.32 ns limit in the first whole sign-off run (runs/first_signoff.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Scan chains are stitched once global placement gives every flop a location. The placement without
 # pins is skipped here, because the pins are placed with the floorplan.

@@ -244,6 +244,10 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
 }
 close $report
 
+# A buffer at every scan port, since the flow buffered its ports before the stitch wired these
+source [file join [file dirname [info script]] scan_ports.tcl]
+puts "Scan ports: [buffer_scan_ports $block] buffers added"
+
 # Every scan data pin is now driven and timed
 if {![check_setup -verbose]} {
   utl::error FLW 976 "check_setup found unconstrained or unclocked logic after stitching"
