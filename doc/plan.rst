@@ -611,8 +611,8 @@ wires the scan ports, so the stitch puts a ``BUFx4`` between every scan port and
 ========= ============ ============ ================================================================
 chain     clock        flops        region
 ========= ============ ============ ================================================================
-0 to 14   ``clk``      840 or 841   one horizontal band each, south to north, by flop count
-15        ``ring_clk`` 663          the ring target in the north-west corner
+0 to 14   ``clk``      868 or 869   one horizontal band each, south to north, by flop count
+15        ``ring_clk`` 664          the ring target in the north-west corner
 ========= ============ ============ ================================================================
 
 A core chain runs east along the lower half of its band and back west along the upper half, so both ends

@@ -11,6 +11,14 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 The picture is the final database of the first whole sign-off run (`runs/first_signoff.rst`), built at commit 64d2004.
 
+**State of the flow at HEAD.** The flow of commit 31a8643 (full pass 5, `runs/second_signoff.rst`) keeps
+every RTL register in synthesis, hangs each SRAM clock pin on a buffer of its own, buffers the scan ports,
+repairs with a 20% slew margin and keeps the clock nets' double spacing on M4 to M7. On its database after
+global routing, `rtl`, `equiv` and `gatesim` pass (setup +25.6 ps, no overflow). Its router, stopped after
+two iterations like the first run's, left 2,728 markers against 6,932. Its whole `signoff run` had not
+finished when this was written, so the table below still gives the first whole run, built at 64d2004 with
+an earlier flow, and `make` at HEAD builds the layout of full pass 5, not that one.
+
 ## Targets and results
 
 Figures are from the layout built at commit 64d2004 with `make signoff` and from the whole `signoff run` on it
@@ -48,20 +56,24 @@ still holds router markers, and nothing here is signed off.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`), the
 reference model, the whole RTL at full size, the twelve-run bench, coverage and mutants above their bars, both SDC
 modes, scan (swap after the floorplan, 16 chains stitched after global placement), the clock trees with the SRAM
-clock pins on register leaves, and the flow to a routed and streamed layout that `make signoff` rebuilds. On that
+clock pins fed from the register tree, and the flow to a routed and streamed layout that `make signoff` rebuilds. On that
 layout the whole `signoff run` passes 23 checks, among them slack at every corner in both modes, power, IR drop,
 equiv, gatesim, crossings, structure, grid, placement and macros. Our own checks pass: four-state reset, SLVT share,
 utilization, outline and pins, SRAM count, chains, clock report and the scan shift simulation on the final netlist.
 
 Open, in `signoff/pending` (`runs/first_signoff.rst` gives causes and first fixes):
-- routing, DRC and LVS: the router ran two iterations (40,393 and then 6,932 markers) and was stopped; the next pass
-  lets it converge. Our pin-access check fails on 4 router shorts at one message-RAM pin.
-- rtl: 7,259 registers not proved, because synthesis folds the lanes' equal registers into lane 0's and widens small
-  register arrays. A synthesis that keeps every register passes rtl, equiv and gatesim after global routing in a
-  trial, and is the first fix of the next pass.
-- clocks: clock slew of 68.5 ps at 16 register clock pins at the typical corner.
+- routing, DRC and LVS: the router runs two iterations and is stopped (first run: 40,393 and then 6,932 markers;
+  HEAD: 25,694 and then 2,728). Left to converge with the clock rule on every layer, it still had 5,578 markers
+  after three iterations (114 minutes), so the next pass lets it converge with the rule on M4 and above from the
+  tree on. Our pin-access check failed on the first run on 4 router shorts at one message-RAM pin.
+- rtl: on the first run, 7,259 registers were not proved, because synthesis folded the lanes' equal registers
+  into lane 0's. The flow at HEAD keeps every register, and rtl passes on its database after global routing, so
+  the pending row is gone; the whole run on its final database is still to come.
+- clocks: clock slew of 68.5 ps at 16 register clock pins at the typical corner on the first run, at leaves that
+  also drove an SRAM clock pin of 25 fF; HEAD gives each SRAM clock pin a buffer of its own (not yet measured).
 - electrical: 3 pins over the 0.32 ns slew limit, and 8 scan ports with no port buffer because the scan stitch wires
-  them after the flow buffers the ports.
+  them after the flow buffers the ports (first run). HEAD buffers every scan port and repairs with a 20% slew
+  margin (not yet measured).
 
 Also open: hold repair puts about 7,200 cells into scan links, against 149 at SRAM inputs. The first synthesis is 26%
 above the planned size; we keep eight lanes because the 640-cycle iteration needs them. Some legal graphs cannot meet
@@ -69,9 +81,9 @@ the 640-cycle iteration on this architecture (for example graphs whose degree-12
 layering); the specification lists them as a limitation. The counter bypass is reached only by a check list that
 names one check twice, and its peeling half is untested. The optional placement-improvement step of the flow crashes
 on this floorplan and is switched off (`runs/first_placement.rst`). The target `make handoff` has not run as a
-whole; its two abstract steps ran on the final database of 64d2004, one corner a session (clock-to-output of
-`cor_valid` 489 ps in the slow view, 274 ps in the fast one). Those views are written from an SDC with driving cells,
-which adds the driver's delay to every arc; the hand-off needs an SDC without them.
+whole. Its timing models are now written by `flow/handoff_views.tcl`, one corner a session, from the functional
+constraints without `set_driving_cell`; run on the final database of 64d2004, the fast model gives `cor_valid` a
+clock-to-output of 263 ps, against 274 ps with the driving cell.
 
 RTL freeze is declared at commit a8b75f2. The frozen outline is a die of 239.652 x 171.180 um (41,024 um2)
 and a core of 235.332 x 166.860 um (39,267 um2), set by the height of the upright check-list RAM; the
