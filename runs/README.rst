@@ -19,7 +19,7 @@ full pass 3 (c27446e)   detailed route, stopped     +6.6      0        +10.0    
 trial of the fixes      detailed route, stopped     +9.0      0        +10.0       0          41,212  n/a          n/a     first_route
 full pass 4 (64d2004)   GDS, whole sign-off run     +7.8      0        +2.5        0          6,932   19,594       70,763  first_signoff
 register-keeping trial  global route                +1.4      0        n/a         0          n/a     19,965       n/a     first_signoff
-full pass 5 (31a8643)   detailed route, stopped     +25.6     0        n/a         0          2,728   n/a          n/a     second_signoff
+full pass 5 (31a8643)   GDS, whole sign-off run     +62.7     0        +0.9        0          2,728   n/a          n/a     second_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -28,8 +28,8 @@ router's after its first iteration. Full pass 4 gives the sign-off command's sla
 parasitics and the router's markers after its second iteration; its area is standard cells (fill, taps
 and decap left out) and macros. The register-keeping trial is the synthesis change that
 ``runs/first_signoff.rst`` proposes, taken to global routing only; its area is the flow's figure, taps
-included, which is 19,752 um2 for full pass 4. Full pass 5 gives the slack at global route and the
-router's markers after its second iteration; its whole sign-off run had not finished when it was recorded.
+included, which is 19,752 um2 for full pass 4. Full pass 5 gives the sign-off command's slack and the
+router's markers after its second iteration.
 
 Report excerpts kept here: ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 4, final database), ``first_signoff_report.txt`` (the sign-off command's output on full pass 4),

@@ -3,9 +3,8 @@ Second full pass
 
 This pass (flow of commit 31a8643) takes ``colusa_bpd`` from RTL through detailed routing with the first
 fixes that ``runs/first_signoff.rst`` named. Synthesis through global routing ran on 8 threads and
-detailed routing on 14. The router was again stopped after iterations 0 and 1. A whole ``signoff run``
-on this layout had not finished when this record was written; the figures below are the flow's own and
-those of the sign-off checks that ran on the database after global routing.
+detailed routing on 14. The router was again stopped after iterations 0 and 1. The whole ``signoff run`` on
+its layout is recorded at the end.
 
 Changes
 -------
@@ -81,11 +80,41 @@ Sign-off checks after global routing
 ``signoff run --early`` on the placed database passes lock, sdc, constrained, exceptions and taps, and
 ``scripts/check_floorplan.py`` passes all seven items there.
 
-Open
+Next
 ----
 
-The whole ``signoff run`` on this layout, and our own checks on its final database, have not run to the
-end here. Routing, DRC and LVS stay open while the router is stopped after two iterations. Whether the
-SRAM clock buffers close the clock slew miss, and the slew margin and scan port buffers the electrical
-miss, is not measured yet. The next pass lets the router converge, with the clock rule on M4 and above
-from the start.
+Routing, DRC and LVS stay open while the router is stopped after two iterations; the next pass lets it
+converge, with the clock rule on M4 and above from the tree on.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_JOBS=14`` then ran the whole ``signoff run`` on the final database of 31a8643. It
+ended SIGNOFF FAIL: 21 checks pass, ``clocks`` and ``electrical`` pass every item but the pending row that
+named their old misses (the rows are now removed), and ``structure`` and ``crossings`` fail on two faults
+that this pass brought in.
+
+============ ======= ===============================================================================
+check        result  figure and class
+============ ======= ===============================================================================
+slack        pass    setup +62.7 ps, hold +0.9 ps, both modes, every corner, extracted parasitics
+rtl          pass    every register paired; proved with ``scan_en`` = 0
+clocks       pass    no clock slew over 60 ps (the first run had 68.5 ps at 16 pins)
+electrical   pass    no slew or capacitance over its limit, every scan port buffered
+power, ir    pass    156.4 mW on the workload
+gatesim      pass    24 of 24
+structure    fail    16 scan_in bits with two drivers and 16 hold buffers with an undriven input in
+                     the final netlist: the inner net of each input port buffer keeps the name
+                     ``scan_in[k]``, which the netlist writer prints as the port bit (``BUFx4 ...
+                     (.A(\scan_in[0]_port ), .Y(scan_in[0]))``). The database is right; the netlist
+                     is not. Fix: keep the port on its own net and move the loads to a new one.
+crossings    fail    ``u_ring.u_fifo.write_bin[3]`` reaches the read side: the top bits of the binary
+                     and Gray write counts are equal, and synthesis now keeps both registers but reads
+                     the binary one across the domains
+routing      open    some 1,900 rule violations and 70 shorts after two router iterations
+drc          open    44 deck violations (M4 spacing 28, M4 bends 2, V4 12, V5 1, V6 1)
+lvs          open    65 shorts (272 in the first run)
+============ ======= ===============================================================================
+
+Our own check ``check_floorplan.py`` on the final database fails utilization: 50.4%, just over the
+plan's band of 35 to 50%, where the first run gave 49.9%.

@@ -13,11 +13,13 @@ The picture is the final database of the first whole sign-off run (`runs/first_s
 
 **State of the flow at HEAD.** The flow of commit 31a8643 (full pass 5, `runs/second_signoff.rst`) keeps
 every RTL register in synthesis, hangs each SRAM clock pin on a buffer of its own, buffers the scan ports,
-repairs with a 20% slew margin and keeps the clock nets' double spacing on M4 to M7. On its database after
-global routing, `rtl`, `equiv` and `gatesim` pass (setup +25.6 ps, no overflow). Its router, stopped after
-two iterations like the first run's, left 2,728 markers against 6,932. Its whole `signoff run` had not
-finished when this was written, so the table below still gives the first whole run, built at 64d2004 with
-an earlier flow, and `make` at HEAD builds the layout of full pass 5, not that one.
+repairs with a 20% slew margin and keeps the clock nets' double spacing on M4 to M7. Its router, stopped
+after two iterations like the first run's, left 2,728 markers against 6,932. The whole `signoff run` on its
+layout ended SIGNOFF FAIL: rtl, clocks and electrical now pass, setup is +62.7 ps and hold +0.9 ps, LVS
+finds 65 shorts (272 before), but two new faults fail structure (the scan input port buffers' inner nets
+print as the port bits in the netlist) and crossings (a kept binary count bit is read across the domains),
+and our utilization check reads 50.4% against the plan's 50%. The table below still gives the first whole
+run, built at 64d2004 with an earlier flow; `make` at HEAD builds the layout of full pass 5.
 
 ## Targets and results
 
@@ -68,12 +70,12 @@ Open, in `signoff/pending` (`runs/first_signoff.rst` gives causes and first fixe
   tree on. Our pin-access check failed on the first run on 4 router shorts at one message-RAM pin.
 - rtl: on the first run, 7,259 registers were not proved, because synthesis folded the lanes' equal registers
   into lane 0's. The flow at HEAD keeps every register, and rtl passes on its database after global routing, so
-  the pending row is gone; the whole run on its final database is still to come.
+  the pending row is gone; the whole run on its final database passes rtl.
 - clocks: clock slew of 68.5 ps at 16 register clock pins at the typical corner on the first run, at leaves that
-  also drove an SRAM clock pin of 25 fF; HEAD gives each SRAM clock pin a buffer of its own (not yet measured).
+  also drove an SRAM clock pin of 25 fF; HEAD gives each SRAM clock pin a buffer of its own, and clocks passes on its layout.
 - electrical: 3 pins over the 0.32 ns slew limit, and 8 scan ports with no port buffer because the scan stitch wires
   them after the flow buffers the ports (first run). HEAD buffers every scan port and repairs with a 20% slew
-  margin (not yet measured).
+  margin, and electrical passes on its layout.
 
 Also open: hold repair puts about 7,200 cells into scan links, against 149 at SRAM inputs. The first synthesis is 26%
 above the planned size; we keep eight lanes because the 640-cycle iteration needs them. Some legal graphs cannot meet
