@@ -116,5 +116,9 @@ drc          open    44 deck violations (M4 spacing 28, M4 bends 2, V4 12, V5 1,
 lvs          open    65 shorts (272 in the first run)
 ============ ======= ===============================================================================
 
-Our own check ``check_floorplan.py`` on the final database fails utilization: 50.4%, just over the
-plan's band of 35 to 50%, where the first run gave 49.9%.
+Our own checks after it (``make signoff``): ``check_floorplan.py`` on the final database fails utilization
+(50.4%, just over the plan's band of 35 to 50%; the first run gave 49.9%) and passes the other six items;
+``slvt_share.py`` passes (6.3%); ``sram_count.py`` passes (22); ``clock_report.py`` gives a largest skew of
+59.3 ps (clk, slow corner); ``pin_access.py`` fails on 9 router markers at macro or boundary pins, with no
+pin lacking an access point; ``scan_shift.py`` cannot build the final netlist, which assigns the 16
+``scan_in`` input bits (Verilator ASSIGNIN), the same netlist fault that fails ``structure``.
