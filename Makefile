@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_ports.tcl flow/check_placement.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
-DETAIL_ROUTE_INPUTS := flow/detail_route.mk flow/route_ndr.tcl
+DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
 .PHONY: all synth floorplan place cts grt route finish handoff layout-image cases bench mutants coverage early check-floorplan \
   signoff check-layout ci clean-flow

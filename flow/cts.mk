@@ -2,7 +2,7 @@
 
 # Tree
 # LVT BUFx12 buffers on the trunk and leaves. The tree builder's own rule on root nets is left off, because the
-# hook gives every clock net double spacing once repair is done.
+# hook gives every clock net double spacing from M4 up once repair is done.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 

@@ -124,8 +124,30 @@ puts "Scan ports: [buffer_scan_ports $block] buffers added after repair"
 detailed_placement
 check_placement -verbose
 
-# Double spacing on every clock net, since crosstalk delay is not timed
+# Double spacing on every clock net from M4 up, since crosstalk delay is not timed. The tree runs on M4 and
+# above (MIN_CLK_ROUTING_LAYER); on M2 and M3 the clock nets only drop to the flops' clock pins, among dense
+# cell pins, and there the rule held the router back: after its second iteration in the first whole sign-off
+# run, 1,036 of the 1,119 M2 spacing markers and 831 of the 1,968 M3 spacing markers involved a clock net.
+# Full pass 5 narrowed the rule just before the router and left 2,728 markers after two iterations, against
+# 7,065 (runs/second_signoff.rst). It is narrowed here, so that global routing plans with the same rule.
 create_ndr -name clock_double_spacing -spacing {*2}
+set tech [[ord::get_db] getTech]
+set rule [$block findNonDefaultRule clock_double_spacing]
+foreach name {M1 M2 M3} {
+  set layer [$tech findLayer $name]
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    utl::error FLW 992 "clock_double_spacing has no rule on $name"
+  }
+  $layer_rule setSpacing [$layer getSpacing]
+}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule ne "NULL"} {
+    puts "Clock rule on $name: spacing [expr {[$layer_rule getSpacing] / 1000.0}] um"
+  }
+}
 assign_ndr -ndr clock_double_spacing -all_clocks
 estimate_parasitics -placement
 report_worst_slack -max

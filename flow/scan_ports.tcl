@@ -25,20 +25,31 @@ proc buffer_scan_ports {block} {
     if {[llength [$net getBTerms]] == 1 && [llength $iterms] == 1 && [scan_port_is_buffer [lindex $iterms 0]]} {
       continue
     }
-    set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
-    if {$port_net eq "NULL"} {
-      utl::error FLW 978 "cannot create the port net of [$bterm getName]"
+    # The port keeps its own net, which the netlist writer names after the port bit; the logic moves to an
+    # inner net whose name is no port's (full pass 5 moved the port instead, and its inner net was written
+    # as the port bit, so each scan_in bit had two drivers: runs/second_signoff.rst)
+    # A second call (after repair) may meet a port that the first already buffered: names get a suffix
+    set base [regsub -all {[][]} [$bterm getName] {_}]
+    set suffix 0
+    while {[$block findNet "scan_port_net_$base"] ne "NULL" || [$block findInst "scan_port_buffer_$base"] ne "NULL"} {
+      set base "[regsub {_r[0-9]+$} $base {}]_r[incr suffix]"
     }
-    $bterm disconnect
-    $bterm connect $port_net
-    set name "scan_port_buffer_[regsub -all {[][]} [$bterm getName] {_}]"
+    set inner_net [odb::dbNet_create $block "scan_port_net_$base"]
+    if {$inner_net eq "NULL"} {
+      utl::error FLW 978 "cannot create the inner net of [$bterm getName]"
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    set name "scan_port_buffer_$base"
     set buffer [odb::dbInst_create $block $master $name]
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
     }
     # At the pin, inside the core; the next legalization moves it onto a site
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]

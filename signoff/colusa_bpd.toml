@@ -94,8 +94,8 @@ reason = "asynchronous reset pins; rst_n enters a bpd_sync chain on clk, ring_rs
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_fifo.write_gray*", "u_ring.u_fifo.read_gray*", "u_ring.u_fifo.write_bin[3]"]
-reason = "Gray-coded pointers of the configuration FIFO; synthesis merges the Gray pointer's top bit with the equal top bit of the binary count, so write_bin[3] is that bit"
+from = ["u_ring.u_fifo.write_gray*", "u_ring.u_fifo.read_gray*"]
+reason = "Gray-coded pointers of the configuration FIFO; synthesis keeps every register (flow/synth_keep.tcl), so the Gray pointer's top bit is not merged into the equal top bit of the binary count"
 
 [[crossing]]
 scheme = "synchroniser"
