@@ -124,7 +124,8 @@ specification text.
 Findings of the first full run
 ==============================
 
-The first run through the clock tree and into routing found these. P1 changed the floorplan.
+The first run through the clock tree and into routing found P1 to P4, and the whole sign-off runs found P5 and
+P6. P1 changed the floorplan.
 
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | id  | failing case                                                              | severity | fix, or reason for none                                                  | covered by                       |
@@ -144,13 +145,22 @@ The first run through the clock tree and into routing found these. P1 changed th
 |     | consecutive cycles, so the counter bypass that the requirements name was  |          | updates in list order, which takes the bypass. Its peeling half stays    |                                  |
 |     | never taken.                                                              |          | untested.                                                                |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+| P5  | With the double-spacing rule on every layer, 2,532 of the router's 6,932  | medium   | The rule stands on M4 to M7, the tree's layers, and is narrowed on M1 to | ``runs/second_signoff.rst``,     |
+|     | markers after two iterations involved a clock net, and left to run it     |          | M3 when it is made after the tree, so global routing plans with it. The  | ``runs/third_signoff.rst``,      |
+|     | still had 5,578 after three (114 minutes).                                |          | router then converges.                                                   | ``signoff run`` (routing)        |
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+| P6  | Each scan port's buffer moved the port to a new net, and the netlist      | medium   | The port keeps its own net and the logic moves to a new inner net with a | ``signoff run`` (structure),     |
+|     | writer printed the old net, now the buffer's inner side, as the port bit: |          | name of its own.                                                         | ``scripts/scan_shift.py``        |
+|     | 16 scan_in bits had two drivers.                                          |          |                                                                          |                                  |
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 
 Bench runs are those of ``tb/colusa_bpd_tb.sv`` (``+test=NAME``), and self-tests those of
 ``python3 model/selftest.py``. Every bench run named in the tables passes on the RTL, the new cases for F2 to F4
 and P4 included.
 The first synthesis and the first floorplan have run. Synthesis gives 62,282 cells against the 42,000 of
 the plan, with nothing added or removed to reach a size, and ``runs/first_synthesis.rst`` records the
-split by unit, the repair unit included. In the final database of the first whole sign-off run
-(``runs/first_signoff.rst``), 149 hold cells drive SRAM inputs and 7,218 more sit mostly in scan links
-(``runs/unit_cells.rst``), so the 5,000 cells budgeted for SRAM hold went almost entirely to the chains.
+split by unit, the repair unit included. In the final database of full pass 6
+(``runs/third_signoff.rst``), 109 hold cells drive SRAM inputs and 7,225 more sit mostly in scan links
+(``runs/unit_cells.rst``; the first whole run had 149 and 7,218), so the 5,000 cells budgeted for SRAM hold
+went almost entirely to the chains.
 

@@ -574,7 +574,7 @@ The clock tree stage runs in this order:
    clock arrival, and timing is repaired at the slow and fast corners together with a hold margin of
    10 ps. Every scan port that no longer meets a buffer of its own then gets one
    (``flow/scan_ports.tcl``).
-5. Every clock net gets the double-spacing rule.
+5. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
 
 ``scripts/clock_report.py`` reports insertion delay and skew for each clock and corner, with register
 and SRAM clock pins apart and together, because the tree builder's own figures count registers only.
@@ -588,7 +588,10 @@ edge and so cause setup or hold failures (An Explicit Approach to Compare Crosst
 RLC Interconnect Modeled with Skin Effect with Step and Ramp Input, section Crosstalk), and spacing is the
 cheapest way to reduce it on the nets that matter most (The wire that isn't alone, section "Fighting back:
 routing, shielding, and the SI loop"). Double spacing keeps the clock's share of that risk out of the
-uncertainty.
+uncertainty. The rule covers the tree's own layers, M4 to M7 (the clock's lowest routing layer is M4). The
+short drops from there to the flops' clock pins on M2 and M3 keep the layer's own spacing, since among
+dense cell pins the double rule held the router back (``runs/second_signoff.rst``); their coupling is the
+part of the clock's risk that the 30 ps uncertainty still carries.
 
 SLVT cells stay at or below 32% of cells. LVT is the first threshold, and flops and clock buffers are
 never SLVT.
@@ -607,6 +610,8 @@ After global placement, ``flow/scan_stitch.tcl`` stitches the chains by location
 in order, to ``scan_chains.tsv`` beside the databases. The flow has buffered its ports before the stitch
 wires the scan ports, so the stitch puts a ``BUFx4`` between every scan port and its chain
 (``flow/scan_ports.tcl``), and the clock tree stage puts one back wherever repair left a port without.
+The port keeps its own net, and the chain's side of the buffer gets a new net (``scan_port_net_*``), so
+the netlist's port bits have one driver each.
 
 ========= ============ ============ ================================================================
 chain     clock        flops        region

@@ -20,6 +20,7 @@ trial of the fixes      detailed route, stopped     +9.0      0        +10.0    
 full pass 4 (64d2004)   GDS, whole sign-off run     +7.8      0        +2.5        0          6,932   19,594       70,763  first_signoff
 register-keeping trial  global route                +1.4      0        n/a         0          n/a     19,965       n/a     first_signoff
 full pass 5 (31a8643)   GDS, whole sign-off run     +62.7     0        +0.9        0          2,728   n/a          n/a     second_signoff
+full pass 6 (2dea4ee)   GDS, SIGNOFF PASS           +64.0     0        +1.0        0          0       19,806       71,705  third_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -29,9 +30,10 @@ parasitics and the router's markers after its second iteration; its area is stan
 and decap left out) and macros. The register-keeping trial is the synthesis change that
 ``runs/first_signoff.rst`` proposes, taken to global routing only; its area is the flow's figure, taps
 included, which is 19,752 um2 for full pass 4. Full pass 5 gives the sign-off command's slack and the
-router's markers after its second iteration.
+router's markers after its second iteration. Full pass 6 gives the sign-off command's slack, the router's
+markers once it converged (iteration 16), and standard cells (fill, taps and decap left out) and macros.
 
 Report excerpts kept here: ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
-pass 4, final database), ``first_signoff_report.txt`` (the sign-off command's output on full pass 4),
-``signoff.csv`` (its main figures, written by ``signoff run --record``) and ``colusa_bpd.png`` (full
-pass 4, final database).
+pass 6, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
+command's output on full passes 4 and 6), ``signoff.csv`` (its main figures on full pass 6, written by
+``signoff run --record``) and ``colusa_bpd.png`` (full pass 6, final database).

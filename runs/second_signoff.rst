@@ -122,3 +122,7 @@ Our own checks after it (``make signoff``): ``check_floorplan.py`` on the final 
 59.3 ps (clk, slow corner); ``pin_access.py`` fails on 9 router markers at macro or boundary pins, with no
 pin lacking an access point; ``scan_shift.py`` cannot build the final netlist, which assigns the 16
 ``scan_in`` input bits (Verilator ASSIGNIN), the same netlist fault that fails ``structure``.
+
+Correction (``runs/third_signoff.rst``): the crossings row above misreads the item. The synchronizer reads
+``write_gray[3]``; the check failed because the entry still named ``write_bin[3]``, which no crossing
+matched once synthesis kept both registers.
