@@ -111,3 +111,13 @@ Hand-off views
 abstract LEF, Liberty models at the slow and the fast corner written from the functional constraints
 without ``set_driving_cell``, the constraints of both modes and the pin order. The fast model gives
 ``cor_valid`` a clock-to-output of 260 to 365 ps over its load range, the slow model 448 to 680 ps.
+
+Next
+----
+
+The hold cells are the one part of the 50.4% that the flow adds on purpose. The chains are stitched by
+location at global placement, before the tree exists, so a link often joins flops on different leaves of
+the tree, and 7,596 of 13,689 endpoints missed the 10 ps hold margin after the tree. Stitching the links
+again after the tree, leaf by leaf, should leave most links between flops of one leaf and take most of the
+7,225 hold cells outside the SRAM inputs away. That change reruns the flow from the tree on, and detailed
+routing alone takes about 100 minutes.
