@@ -118,9 +118,9 @@ Next
 The hold cells are the one part of the 50.4% that the flow adds on purpose. The chains are stitched by
 location at global placement, before the tree exists, so a link often joins flops on different leaves of
 the tree, and 7,596 of 13,689 endpoints missed the 10 ps hold margin after the tree. On the final database,
-a trace of each scan flop's SI pin back through hold cells to the flop that drives it (a scratch script,
-not kept) finds 3,444 links between flops on one leaf net, none of them with a hold cell, and 10,225 links
-between flops on different leaf nets, 6,398 of them with hold cells. Stitching the links again after the
+a trace of each scan flop's SI pin back through hold cells to the flop that drives it
+(``scripts/scan_link_leaves.py``, a report that judges nothing) finds 3,444 links between flops on one leaf net, none of them with a hold cell, and 10,225 links
+between flops on different leaf nets, 6,398 of them with hold cells; 20 scan inputs trace to a port or other logic rather than a flop. Stitching the links again after the
 tree, leaf by leaf, would leave most links on one leaf; by these counts that is where the hold cells
 outside the SRAM inputs would go. That change reruns the flow from the tree on, and detailed
 routing alone takes about 100 minutes.
