@@ -60,7 +60,9 @@ report and the scan shift simulation on the final netlist. `make handoff` writes
 
 Open:
 - utilization (`signoff/pending`): 50.4% on the final database against the 50% that the outline was sized for.
-  Hold cells, 7,334 of them and mostly in scan links, make 1.9 points of it.
+  Hold cells, 7,334 of them and mostly in scan links, make 1.9 points of it. Every scan link with a hold cell
+  joins flops on different clock leaves (`scripts/scan_link_leaves.py`), so the next fix is to stitch the
+  links again, leaf by leaf, after the tree (`runs/third_signoff.rst`, Next).
 
 What the passes rest on, in the sign-off command's own notes (`runs/third_signoff.rst`): the memories are
 black boxes taken as their LEF pins in DRC and LVS, with typical-only timing views (paths through them are
