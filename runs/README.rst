@@ -21,6 +21,7 @@ full pass 4 (64d2004)   GDS, whole sign-off run     +7.8      0        +2.5     
 register-keeping trial  global route                +1.4      0        n/a         0          n/a     19,965       n/a     first_signoff
 full pass 5 (31a8643)   GDS, whole sign-off run     +62.7     0        +0.9        0          2,728   n/a          n/a     second_signoff
 full pass 6 (2dea4ee)   GDS, SIGNOFF PASS           +64.0     0        +1.0        0          0       19,806       71,705  third_signoff
+scan restitch trial     global route                +6.8      0        +9.6        0          n/a     n/a          n/a     third_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -32,6 +33,7 @@ and decap left out) and macros. The register-keeping trial is the synthesis chan
 included, which is 19,752 um2 for full pass 4. Full pass 5 gives the sign-off command's slack and the
 router's markers after its second iteration. Full pass 6 gives the sign-off command's slack, the router's
 markers once it converged (iteration 16), and standard cells (fill, taps and decap left out) and macros.
+The scan restitch trial gives the flow's slack after the repair at global routing, as full pass 3 does.
 
 Report excerpts kept here: ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 6, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off

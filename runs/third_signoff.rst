@@ -124,3 +124,33 @@ between flops on different leaf nets, 6,398 of them with hold cells; 20 scan inp
 tree, leaf by leaf, would leave most links on one leaf; by these counts that is where the hold cells
 outside the SRAM inputs would go. That change reruns the flow from the tree on, and detailed
 routing alone takes about 100 minutes.
+
+Trial: scan links stitched again by leaf after the tree
+--------------------------------------------------------
+
+``flow/scan_restitch.tcl`` reorders each chain's stitching units by leaf net (leaves in the order in which
+the chain first meets them, units in their old order within a leaf; a synchronizer's stages stay together),
+keeps each chain's flops and its port buffers, rewrites ``scan_chains.tsv`` and removes the buffers that
+only fed a scan input before. A scratch copy of the flow sourced it from ``flow/cts_post.tcl`` right after
+the SRAM clock pins were hung, and ran the tree step and global routing on the placed database of full pass
+6 (8 threads). The flow of record does not source it yet.
+
+=========================================== ============== ==============
+figure                                      full pass 6    trial
+=========================================== ============== ==============
+units joined across leaf nets, 16 chains    10,221         2,116
+endpoints under the 10 ps hold margin       7,596          2,395
+hold buffers, repair after the tree         7,088          2,210
+hold buffers, repair after global routing   246            116
+setup, placement parasitics                 +45.6 ps       +37.6 ps
+setup, global-route parasitics              +23.9 ps       +6.8 ps
+global-route overflow                       0              0
+utilization after global routing            50.4%          49.1%
+=========================================== ============== ==============
+
+On the trial's database after the tree, ``check_floorplan.py`` passes all seven items (the scan item traces
+16 chains of 664 to 869 flops, one clock each, none ending on a synchronizer's first stage), and
+``scan_link_leaves.py`` finds 11,546 links on one leaf net, none with a hold cell, and 2,127 across leaf
+nets, 993 with hold cells. The trial was not routed in detail, signed off or simulated through its chains;
+the full pass that adopts it reruns the flow from the tree on (detailed routing alone took 97 minutes
+here), and its setup at global routing is 17 ps below full pass 6's.

@@ -15,7 +15,7 @@ The picture is the final database of full pass 6 (`runs/third_signoff.rst`), bui
 detailed router run to convergence (no marker left after 16 iterations, 97 minutes on 14 threads). The
 whole `signoff run` on that layout, in both modes at every corner, ends **SIGNOFF PASS** (28 checks pass,
 six do not apply). One of our own checks fails: utilization reads 50.4% against the 50% that the outline
-was sized for, and stays open in `signoff/pending`. Later commits change only documents.
+was sized for, and stays open in `signoff/pending`. Later commits change documents and add a report (`scripts/scan_link_leaves.py`) and a trial hook that the flow does not source (`flow/scan_restitch.tcl`), so `make` at HEAD builds the same layout.
 
 ## Targets and results
 
@@ -62,7 +62,9 @@ Open:
 - utilization (`signoff/pending`): 50.4% on the final database against the 50% that the outline was sized for.
   Hold cells, 7,334 of them and mostly in scan links, make 1.9 points of it. Every scan link with a hold cell
   joins flops on different clock leaves (`scripts/scan_link_leaves.py`), so the next fix is to stitch the
-  links again, leaf by leaf, after the tree (`runs/third_signoff.rst`, Next).
+  links again, leaf by leaf, after the tree. A trial of `flow/scan_restitch.tcl` to global routing took the
+  hold buffers after the tree from 7,088 to 2,210 and utilization to 49.1%, with setup at +6.8 ps there
+  (+23.9 ps in full pass 6); the flow does not use it yet (`runs/third_signoff.rst`, Trial).
 
 What the passes rest on, in the sign-off command's own notes (`runs/third_signoff.rst`): the memories are
 black boxes taken as their LEF pins in DRC and LVS, with typical-only timing views (paths through them are
