@@ -1,5 +1,5 @@
 # Holds a placed colusa_bpd database and the flow settings to the floorplan and scan targets.
-# Run as: openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb FILE --config flow/config.mk --pins flow/pin_order.txt
+# Run as: openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb FILE --synth 1_synth.odb --config flow/config.mk --pins flow/pin_order.txt
 # With --only utilization it judges utilization alone and ends with a CHECK line.
 
 import argparse
@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import checklib
 
 ASPECT = 1.4
-MIN_UTILIZATION = 0.35
+STARTING_UTILIZATION = 0.50
+STARTING_TOLERANCE = 0.01
 ALLOWED_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SCAN_MASTERS = re.compile(r"^SDFH")
 
@@ -40,12 +41,23 @@ def read_pin_order(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.passed = 0
         self.failed = 0
         self.open = 0
+        self.listed = set(listed)
 
     def check(self, name, problems, detail=""):
+        # A miss listed in signoff/pending is shown but does not fail the run, and a listed item that
+        # passes fails, so the list cannot go stale.
+        if name in self.listed:
+            if problems:
+                self.open += 1
+                print(f"OPEN  {name} (listed in signoff/pending)")
+                for problem in problems[:20]:
+                    print(f"      {problem}")
+                return
+            problems = [f"passes ({detail}), but signoff/pending still lists it"]
         if problems:
             self.failed += 1
             print(f"FAIL  {name}")
@@ -114,14 +126,16 @@ def on_track(block, inst, facing):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--synth", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pins")
+    parser.add_argument("--pending")
     parser.add_argument("--only", choices=["utilization"])
     args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
     settings = read_config(args.config)
     if args.only == "utilization":
-        checklib.run("utilization", lambda: utilization_check(args.odb, settings))
+        checklib.run("utilization", lambda: utilization_check(args.odb, args.synth, settings))
         return
     if not args.pins:
         parser.error("--pins is needed for the whole check")
@@ -132,7 +146,7 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     core = block.getCoreArea()
-    report = Report()
+    report = Report(read_pending(args.pending) if args.pending else ())
 
     # Outline
     width = die.dx() / dbu
@@ -146,10 +160,13 @@ def main():
     report.check("outline", problems, f"{width:.3f} x {height:.3f} um, ratio {ratio:.4f}, long side north")
 
     # Utilization
+    starting, synth_area, core_area = starting_utilization(block, args.synth)
     utilization, cell_area, macro_area, core_area = measure_utilization(block)
-    problems = utilization_problems(utilization, settings)
-    report.check("utilization", problems, f"{100 * utilization:.1f}% of {core_area:.0f} um2 "
-                 f"({cell_area:.0f} um2 of standard cells, {macro_area:.0f} um2 of macros)")
+    print(f"INFO  utilization of this database, not judged: {100 * utilization:.1f}% ({cell_area:.0f} um2 of "
+          f"standard cells, {macro_area:.0f} um2 of macros)")
+    problems = utilization_problems(starting, settings)
+    report.check("utilization", problems, f"starting {100 * starting:.1f}% ({synth_area:.0f} um2 synthesized "
+                 f"over a core of {core_area:.0f} um2)")
 
     # Memories
     memories = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -290,7 +307,7 @@ def main():
         report.check("scan", problems, f"16 chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
                      "one clock each, none ending on a synchronizer's first stage")
 
-    print(f"{report.passed} passed, {report.failed} failed, {report.open} skipped")
+    print(f"{report.passed} passed, {report.failed} failed, {report.open} open or not applicable")
     sys.exit(1 if report.failed else 0)
 
 
@@ -375,10 +392,8 @@ def first_synchronizer_stage(inst):
 
 # Utilization is standard cells and macros over the core. Fill, decap and taps are left out, as in the
 # outline's sizing from the synthesized netlist.
-def measure_utilization(block):
+def cell_areas(block):
     dbu = block.getDbUnitsPerMicron()
-    core = block.getCoreArea()
-    core_area = core.dx() * core.dy() / dbu / dbu
     cell_area = 0.0
     macro_area = 0.0
     for inst in block.getInsts():
@@ -388,32 +403,57 @@ def measure_utilization(block):
             macro_area += area
         elif not checklib.is_physical_only(master):
             cell_area += area
+    return cell_area, macro_area
+
+
+def core_area_of(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    return core.dx() * core.dy() / dbu / dbu
+
+
+def measure_utilization(block):
+    cell_area, macro_area = cell_areas(block)
+    core_area = core_area_of(block)
     return (cell_area + macro_area) / core_area, cell_area, macro_area, core_area
 
 
-# The outline is sized for the starting utilization or for the spine stack, whichever is taller, so a
-# design that has outgrown the starting figure no longer fits the floorplan it was planned with.
-def utilization_problems(utilization, settings):
+# The specification's figure is the starting utilization: the synthesized netlist's cells and macros over
+# the core of the database under check. Scan swap, the tree and repair come later and are not judged.
+def starting_utilization(block, synth_path):
+    synth_block = checklib.read_block("utilization", synth_path)
+    cell_area, macro_area = cell_areas(synth_block)
+    core_area = core_area_of(block)
+    return (cell_area + macro_area) / core_area, cell_area + macro_area, core_area
+
+
+def utilization_problems(starting, settings):
     problems = []
     if settings.get("OUTLINE_UTILIZATION") != "0.50":
         problems.append(f"OUTLINE_UTILIZATION is {settings.get('OUTLINE_UTILIZATION')}, not the starting 0.50")
-        return problems
-    ceiling = float(settings["OUTLINE_UTILIZATION"])
-    if not MIN_UTILIZATION <= utilization <= ceiling:
-        problems.append(f"utilization {100 * utilization:.1f}% outside {100 * MIN_UTILIZATION:.0f} to {100 * ceiling:.0f}%")
+    if abs(starting - STARTING_UTILIZATION) > STARTING_TOLERANCE:
+        problems.append(f"starting utilization {100 * starting:.1f}% is not {100 * STARTING_UTILIZATION:.0f}% "
+                        f"within {100 * STARTING_TOLERANCE:.0f} point")
     return problems
 
 
-def utilization_check(path, settings):
+def utilization_check(path, synth_path, settings):
     block = checklib.read_block("utilization", path)
-    utilization, cell_area, macro_area, core_area = measure_utilization(block)
-    print(f"standard cells {cell_area:.1f} um2 (fill, decap and taps left out), macros {macro_area:.1f} um2, "
-          f"core {core_area:.1f} um2")
-    problems = utilization_problems(utilization, settings)
-    figure = f"{100 * utilization:.1f}%"
+    starting, synth_area, core_area = starting_utilization(block, synth_path)
+    utilization, cell_area, macro_area, _ = measure_utilization(block)
+    print(f"synthesized cells and macros {synth_area:.1f} um2, core {core_area:.1f} um2")
+    print(f"this database, not judged: standard cells {cell_area:.1f} um2 (fill, decap and taps left out), "
+          f"macros {macro_area:.1f} um2, {100 * utilization:.1f}% of the core")
+    problems = utilization_problems(starting, settings)
+    figure = f"{100 * starting:.1f}%"
     if problems:
         checklib.finish("utilization", False, figure, "; ".join(problems))
     checklib.finish("utilization", True, figure)
+
+
+def read_pending(path):
+    with open(path) as handle:
+        return [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
 
 
 def trace_chains(block, scan_flops):

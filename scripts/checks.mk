@@ -26,7 +26,8 @@ check-slvt:
 	$(OPENROAD_PYTHON) scripts/slvt_share.py -- --odb $(CHECKS_ODB)
 
 check-utilization:
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- --odb $(CHECKS_ODB) --config flow/config.mk --only utilization
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py -- --odb $(CHECKS_ODB) --synth $(RESULTS)/1_synth.odb --config flow/config.mk \
+	  --only utilization
 
 check-sram:
 	$(OPENROAD_PYTHON) scripts/sram_count.py -- --odb $(CHECKS_ODB) --design design.json
@@ -46,7 +47,7 @@ checks-selftest:
 	@status=0; \
 	tests/checks/xcheck/run.sh || status=1; \
 	tests/checks/slvt_share/run.sh $(CHECKS_ODB) || status=1; \
-	tests/checks/utilization/run.sh $(CHECKS_ODB) || status=1; \
+	tests/checks/utilization/run.sh $(CHECKS_ODB) $(RESULTS)/1_synth.odb || status=1; \
 	tests/checks/sram_count/run.sh $(CHECKS_ODB) || status=1; \
 	tests/checks/pin_access/run.sh $(CHECKS_ROUTED) $(CHECKS_ROUTE_LOG) $(CHECKS_DRC) || status=1; \
 	tests/checks/clock_report/run.sh $(CHECKS_ODB) $(CHECKS_SDC) || status=1; \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The floorplan check must fail on a placed database with planted faults: run.sh PLACED.odb
+# The floorplan check must fail on a placed database with planted faults: run.sh PLACED.odb SYNTH.odb
 set -euo pipefail
 
 work=$(mktemp -d /tmp/check_floorplan.XXXXXX)
@@ -7,7 +7,7 @@ trap 'rm -rf "$work"' EXIT
 
 openroad -python -exit -no_splash tests/check_floorplan/make_bad.py -- "$1" "$work/bad.odb" > "$work/make_bad.log" 2>&1
 status=0
-openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb "$work/bad.odb" \
+openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb "$work/bad.odb" --synth "$2" \
   --config flow/config.mk --pins flow/pin_order.txt > "$work/check.log" 2>&1 || status=$?
 # The checker's own count line is left out, so it is not taken for the result of this test
 grep -v "passed, .* failed" "$work/check.log"
