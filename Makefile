@@ -33,11 +33,11 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/colusa_bpd_func.sdc flo
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/floorplan_post.tcl \
   flow/scan_swap.tcl flow/check_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_ports.tcl flow/check_placement.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_ports.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
-.PHONY: all synth floorplan place cts grt route finish handoff layout-image cases bench mutants coverage early check-floorplan \
+.PHONY: all synth floorplan place cts grt route hold hold-eco finish handoff layout-image cases bench mutants coverage early check-floorplan \
   signoff check-layout ci clean-flow
 
 all: finish
@@ -69,9 +69,18 @@ route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMP_DIR)/grt.key $(DETAIL_ROUTE_INPUTS) -- \
 	  $(call ORFS_CALL,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Hold repair on the routed database with extracted parasitics; its result replaces 5_route.odb
+hold: route
+	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl -- \
+	  $(MAKE) --no-print-directory hold-eco
+
+hold-eco:
+	$(call ORFS_CALL,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold
+	cp $(RESULTS)/5_4_hold.odb $(RESULTS)/5_route.odb
+
 # Final database and netlist, then the GDS
-finish: route
-	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/route.key -- \
+finish: hold
+	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/hold.key -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views for chip integration
@@ -109,8 +118,9 @@ early: place
 	$(SIGNOFF) signoff/colusa_bpd.toml --early $(RESULTS)/3_place.odb
 
 check-floorplan: place
-	tests/check_floorplan/run.sh $(RESULTS)/3_place.odb
-	openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(RESULTS)/3_place.odb --config flow/config.mk --pins flow/pin_order.txt
+	tests/check_floorplan/run.sh $(RESULTS)/3_place.odb $(RESULTS)/1_synth.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb \
+	  --config flow/config.mk --pins flow/pin_order.txt --pending signoff/pending
 
 # The whole sign-off run from the routed database and GDS, then the project's own checks
 signoff: finish
@@ -123,7 +133,8 @@ signoff: finish
 
 # Outline, pins, memories, layers and chains on the final database
 check-layout:
-	openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(RESULTS)/6_final.odb --config flow/config.mk --pins flow/pin_order.txt
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(RESULTS)/6_final.odb --synth $(RESULTS)/1_synth.odb \
+	  --config flow/config.mk --pins flow/pin_order.txt --pending signoff/pending
 
 include scripts/checks.mk
 include scripts/scan.mk

@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clock pins onto the register tree, port budgets, repair, clock spacing rule
+# After the clock tree: SRAM clock pins onto the register tree, scan links by leaf, port budgets, repair, clock spacing rule
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -103,6 +103,13 @@ foreach entry $::sram_clock_pins {
   puts "Clock tree: $inst_name $pin_name on $name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
+# Scan links by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+lassign [restitch_by_leaf $block $::env(RESULTS_DIR)/scan_chains.tsv $::env(RESULTS_DIR)/scan_chains_leaf.tsv] before after removed
+puts "Scan restitch: $before links across leaf nets before, $after after, $removed buffers removed"
+puts [format "Scan restitch: link length %.0f um before, %.0f um after" \
+  [expr {double($::restitch_length_before) / $dbu}] [expr {double($::restitch_length_after) / $dbu}]]
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(COLUSA_FLOW_SDC)
@@ -110,12 +117,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair at the slow and fast corners together
-# The platform bars the HB delay cells with every other xp-size cell. One of them does the work of two or
-# three BUFx2 on a hold path, so they are freed for this repair only.
+repair_timing_helper -setup
+
+# Hold in two steps. The platform bars the HB delay cells with every other xp-size cell. Repair takes one
+# hold cell for every endpoint, and with them freed it takes HB4xp67, which adds about 58 ps at the fast
+# corner and 163 ps at the slow one however small the miss. On the scan links that is cheap, but on SRAM
+# inputs it left 5 ps of setup at global routing (runs/restitch_signoff.rst). So HB4xp67 goes only where
+# setup keeps 60 ps beside it, and BUFx2 repairs the rest.
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_L */HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing_helper
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 60 -verbose
 set_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Every scan port still meets a buffer after repair (flow/scan_ports.tcl)
 source [file join [file dirname [info script]] scan_ports.tcl]

@@ -5,15 +5,8 @@
 # cell joined flops on different leaf nets (6,398 links), and no link on one leaf net had one
 # (scripts/scan_link_leaves.py, runs/third_signoff.rst). Here each chain keeps its flops and its ends' port
 # buffers, and its stitching units (a synchronizer's stages stay together and in order) are sorted by leaf
-# net: leaves in the order in which the chain first met them, and units in their old order within a leaf.
-# The chain then changes leaf once per leaf that it visits, instead of at most links.
-#
-# Not yet sourced by the flow: the layout of record (full pass 6) was built without it. The trial in
-# runs/third_signoff.rst sourced it from flow/cts_post.tcl right after the SRAM clock pins were hung and
-# before the constraints are read again:
-#
-#   source [file join [file dirname [info script]] scan_restitch.tcl]
-#   lassign [restitch_by_leaf $block $::env(RESULTS_DIR)/scan_chains.tsv] before after removed
+# net, leaves in the order in which the chain first met them. The chain then changes leaf once per leaf
+# that it visits, instead of at most links.
 
 proc restitch_leaf_net {unit} {
   set net [[[lindex $unit 0] findITerm CLK] getNet]
@@ -45,8 +38,41 @@ proc restitch_driver {net} {
   return ""
 }
 
-# Returns the number of links that join different leaf nets, before and after, and of buffers removed
-proc restitch_by_leaf {block tsv} {
+proc restitch_location {inst} {
+  if {$inst eq ""} {
+    return ""
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc restitch_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Manhattan length of a chain's links between flops, in database units
+proc restitch_chain_length {units} {
+  set length 0
+  set here ""
+  foreach unit $units {
+    foreach inst $unit {
+      set location [restitch_location $inst]
+      if {$here ne ""} {
+        incr length [restitch_distance $here $location]
+      }
+      set here $location
+    }
+  }
+  return $length
+}
+
+# Reads the placement's chains from tsv, which stays as it is so the step can run again, and writes the new
+# order to leaf_tsv. Returns the number of links that join different leaf nets, before and after, and of
+# buffers removed.
+# The links' Manhattan length before and after is left in ::restitch_length_before and _after.
+proc restitch_by_leaf {block tsv leaf_tsv} {
+  set ::restitch_length_before 0
+  set ::restitch_length_after 0
   set chains [dict create]
   set in [open $tsv r]
   while {[gets $in line] >= 0} {
@@ -66,8 +92,8 @@ proc restitch_by_leaf {block tsv} {
   set crossings_before 0
   set crossings_after 0
   set ::restitch_candidates {}
-  set out [open $tsv w]
-  puts $out "# chain\tposition\tinstance\tclock (written by flow/scan_stitch.tcl, reordered by leaf in flow/scan_restitch.tcl)"
+  set out [open $leaf_tsv w]
+  puts $out "# chain\tposition\tinstance\tclock (flow/scan_restitch.tcl, from the placement's order in [file tail $tsv])"
   dict for {chain entries} $chains {
     set flops {}
     foreach entry $entries {
@@ -114,7 +140,9 @@ proc restitch_by_leaf {block tsv} {
       set previous $leaf
     }
 
-    # Leaves in order of first appearance, units in their old order within a leaf
+    # Leaves in order of first appearance. Within a leaf the chain goes on to the nearest unit left, from
+    # where it stands, because a leaf's units in their old order can lie at both ends of the leaf and a
+    # long link loads the driving flop's output on its functional path.
     set leaves {}
     set members [dict create]
     foreach unit $units {
@@ -125,12 +153,31 @@ proc restitch_by_leaf {block tsv} {
       dict lappend members $leaf $unit
     }
     set order {}
+    set here [restitch_location [restitch_driver $chain_in]]
+    if {$here eq ""} {
+      set here [restitch_location $first]
+    }
     foreach leaf $leaves {
-      foreach unit [dict get $members $leaf] {
+      set left [dict get $members $leaf]
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          set distance [restitch_distance $here [restitch_location [lindex $left $i 0]]]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        set unit [lindex $left $best]
+        set left [lreplace $left $best $best]
         lappend order $unit
+        set here [restitch_location [lindex $unit end]]
       }
     }
     incr crossings_after [expr {[llength $leaves] - 1}]
+    incr ::restitch_length_before [restitch_chain_length $units]
+    incr ::restitch_length_after [restitch_chain_length $order]
 
     # Stitch in the new order
     set net $chain_in

@@ -1,7 +1,7 @@
 # Scan shift simulation of the final netlist, and its self-test on a copy with broken chains
 
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
-SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
+SCAN_CHAINS ?= $(RESULTS)/scan_chains_leaf.tsv
 SCAN_BUILD ?= $(BUILD)/scan
 
 .PHONY: check-scan check-scan-selftest
