@@ -6,5 +6,8 @@ Colusa-BPD is the erasure-aware belief-propagation decoder block of the neutral-
 flat level in ASAP7 at 1.0 GHz with 22 SRAM macros. `The specification <plan.rst>`_ describes how a window is
 decoded, the units and memories, the floorplan, power grid, clock tree and timing budget, and the readiness
 for the change order. `The interface <interface.rst>`_ gives everything seen at the ports and registers, fully
-enough to verify the block from. `The design review <design_review.rst>`_ lists every fault found in the plan
-and in the later changes to the architecture, with its fix and the test or run that covers it.
+enough to verify the block from. `The integration notes <integration.rst>`_ give the controller what it
+needs to place four copies of the block: outline, pins, clocks and resets, port budgets, hand-off views,
+the IR-drop share and the hold margin for flat timing, with the open items. `The design review
+<design_review.rst>`_ lists every fault found in the plan and in the later changes to the architecture,
+with its fix and the test or run that covers it.

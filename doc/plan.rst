@@ -88,7 +88,8 @@ checked at SS, 0.63 V, 100 C and hold also at FF.
 
 There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1 and both clock ports
 run at 10 ns. We stitch 16 scan chains after global placement, by location: 15 in the core domain (about
-840 flops each) and one in the ring domain. No chain mixes the two domains, so no lockup latch is needed.
+840 flops each) and one in the ring domain. Once the clock tree is built, each chain is stitched again in
+the order of its clock leaves. No chain mixes the two domains, so no lockup latch is needed.
 The ASAP7 scan flop has only a QN output, so the chains invert and the stitcher accounts for it. Every
 clock gate is an ``ICGx1`` behind the ``bpd_clock_gate`` wrapper, with SE driven by ``scan_en``.
 
@@ -490,7 +491,8 @@ Signals use M1 to M7. M8 and M9 carry the controller's power, so the block's gri
 and M2 rails on the rows, M5 and M6 straps, and M7 straps that are the block's supply pins. The static drop
 must stay within 2% per rail. The check feeds each net over its block pins on their highest layer, so the
 M7 straps count as the source and the drop of the controller's own M8 and M9 grid is outside our budget.
-The block is one flat level, so its whole 2% share stays inside it.
+The drops of the two levels add, so the controller's grid gets what our worst rail leaves of the 2%, and
+`integration.rst <integration.rst>`_ states that split as a rule for the integrator.
 
 The timing corners assume the full supply at every cell, so any static drop is an extra slowdown that
 the timer does not see. A supply that sags loses drive in proportion to the overdrive above the
@@ -570,11 +572,19 @@ The clock tree stage runs in this order:
    that feeds that leaf buffer. The macro keeps its clock and takes the latency of the flops around it. A
    clock pin of 25 fF hung directly on a leaf net took that leaf's clock slew to 68.5 ps at the typical
    corner in the first whole sign-off run, over the 60 ps limit (``runs/first_signoff.rst``).
-4. The constraints are read again with the tree marked built, so the port budgets count from the mean
+4. ``flow/scan_restitch.tcl`` stitches each chain again leaf by leaf (see Scan chains).
+5. The constraints are read again with the tree marked built, so the port budgets count from the mean
    clock arrival, and timing is repaired at the slow and fast corners together with a hold margin of
-   10 ps. Every scan port that no longer meets a buffer of its own then gets one
-   (``flow/scan_ports.tcl``).
-5. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
+   10 ps. Hold is repaired in two steps, because repair uses one delay cell for every endpoint. First the
+   ``HB4xp67`` delay cell (about 58 ps at FF and 163 ps at SS) goes wherever 60 ps of setup stay beside
+   it, which covers the scan links, then ``BUFx2`` repairs the rest, mostly SRAM inputs on long paths.
+   Every scan port that no longer meets a buffer of its own then gets one (``flow/scan_ports.tcl``).
+6. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
+
+After detailed routing, ``flow/hold_eco.tcl`` extracts the layout and gives each endpoint with less than
+8 ps of hold at FF one to three ``BUFx2`` at its own pin, where setup keeps 60 ps, so hold keeps the 6 ps
+that flat timing of the four blocks in the controller needs (see Timing budget). Only those cells are
+placed and only the changed nets are routed again.
 
 ``scripts/clock_report.py`` reports insertion delay and skew for each clock and corner, with register
 and SRAM clock pins apart and together, because the tree builder's own figures count registers only.
@@ -625,13 +635,23 @@ lie near the scan pins on the west edge. The stages of each synchronizer are kep
 so a first stage feeds its own second stage on the chain as well and never ends one. Since every link
 leaves from QN, a chain of an odd length returns its input inverted.
 
+The order by location does not know the clock tree, which is built later, so about three links in four
+joined flops on different leaves of the tree. Such a link sees the skew between the two leaves, and at the
+fast corner most of them needed a hold cell (7,088 of them in full pass 6). After the tree,
+``flow/scan_restitch.tcl`` keeps each chain's flops and port buffers and orders its units (a synchronizer's
+stages stay one unit) by leaf net. Leaves come in the order in which the chain first met them, and within
+a leaf the chain goes to the nearest unit left. Links across leaf nets fall from 10,221 to 2,116, and the
+links grow from 33,543 um to 40,002 um in all. The new order is written to ``scan_chains_leaf.tsv``, and
+the placement's ``scan_chains.tsv`` is left as it was.
+
 The flow times the chain links as well. Its own constraints (``flow/colusa_bpd_flow.sdc``) are the
-functional ones with ``scan_en`` left free, so every SI pin is timed at the core period and the chain links get hold repair at the fast corner. Hold does not depend on the
+functional ones with ``scan_en`` left free, so every SI pin is timed at the core period and the chain
+links get hold repair at the fast corner. Hold does not depend on the
 period, so the shift mode's hold checks are met by the same repair. Sign-off times each mode from its own
 file, with ``scan_en`` held at 0 or 1.
 
 Two checks of our own cover the chains. ``scripts/check_floorplan.py``, which CI runs on the placed
-database, traces all 16 chains through any buffers from ``scan_in`` to ``scan_out`` and fails on a chain
+database and ``make signoff`` on the final one, traces all 16 chains through any buffers from ``scan_in`` to ``scan_out`` and fails on a chain
 that mixes clocks, forks or ends on a synchronizer's first stage. ``scripts/scan_shift.py`` simulates the
 final netlist at the shift clock, shifts a pattern through every chain and compares what comes out with
 the chain's length and polarity.
@@ -688,7 +708,9 @@ apply to an asynchronous edge. In the shift mode both bounds are 10,000 ps, one 
 the only timing exceptions, and the constraint files give the reason for each.
 
 The block is one flat level, so there is no flat timing across a hierarchy to check. Its port budgets are
-the limits' 400 ps on the north edge and 4.5 ns on the west edge.
+the limits' 400 ps on the north edge and 4.5 ns on the west edge. The controller times its four blocks
+flat, and hold inside a block reads a few picoseconds worse there than in the block alone (4 to 6 ps on
+this kit), so we leave every hold path at least 6 ps at FF with extracted parasitics, port paths included.
 
 
 Main sizes and margins

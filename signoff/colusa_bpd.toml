@@ -128,3 +128,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after global placement; scan_en is low in functional mode"
+
+# Hold margin for the controller
+# The controller times its four blocks flat, and hold inside a block reads a few picoseconds worse there
+# than in the block alone, so every hold path keeps 6 ps at the fast corner (doc/integration.rst).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
