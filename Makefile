@@ -114,6 +114,22 @@ mutants:
 coverage:
 	$(SIGNOFF) signoff/colusa_bpd.toml --only coverage
 
+# Change-order revision: the tracked files as they stand, copied to build/eco/tree with
+# eco/change_order.patch applied, and copied again when the patch or a tracked file changes
+ECO_TREE := build/eco/tree
+ECO_PATCH := eco/change_order.patch
+ECO_SOURCES := $(filter-out $(ECO_PATCH),$(wildcard $(shell git ls-files)))
+
+.PHONY: eco-tree
+eco-tree: build/eco/tree.stamp
+
+build/eco/tree.stamp: $(ECO_PATCH) $(ECO_SOURCES)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	printf '%s\0' $(ECO_SOURCES) | tar -c --null -T - -f - | tar -x -f - -C $(ECO_TREE)
+	patch -d $(ECO_TREE) -p1 --batch --forward < $(ECO_PATCH)
+	touch $@
+
 early: place
 	$(SIGNOFF) signoff/colusa_bpd.toml --early $(RESULTS)/3_place.odb
 
