@@ -37,7 +37,7 @@ CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
-.PHONY: all synth floorplan place cts grt route hold hold-eco finish handoff layout-image cases bench mutants coverage early check-floorplan \
+.PHONY: all synth floorplan place cts grt route finish handoff layout-image cases bench mutants coverage early check-floorplan \
   signoff check-layout ci clean-flow
 
 all: finish
@@ -69,18 +69,9 @@ route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMP_DIR)/grt.key $(DETAIL_ROUTE_INPUTS) -- \
 	  $(call ORFS_CALL,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold repair on the routed database with extracted parasitics; its result replaces 5_route.odb
-hold: route
-	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl -- \
-	  $(MAKE) --no-print-directory hold-eco
-
-hold-eco:
-	$(call ORFS_CALL,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold
-	cp $(RESULTS)/5_4_hold.odb $(RESULTS)/5_route.odb
-
 # Final database and netlist, then the GDS
-finish: hold
-	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/hold.key -- \
+finish: route
+	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/route.key -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views for chip integration

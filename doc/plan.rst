@@ -581,10 +581,13 @@ The clock tree stage runs in this order:
    Every scan port that no longer meets a buffer of its own then gets one (``flow/scan_ports.tcl``).
 6. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
 
-After detailed routing, ``flow/hold_eco.tcl`` extracts the layout and gives each endpoint with less than
-8 ps of hold at FF one to three ``BUFx2`` at its own pin, where setup keeps 60 ps, so hold keeps the 6 ps
-that flat timing of the four blocks in the controller needs (see Timing budget). Only those cells are
-placed and only the changed nets are routed again.
+Flat timing of the four blocks in the controller needs 6 ps of hold in each block (see Timing budget),
+and the repair's 10 ps margin, judged with global-route parasitics, does not keep that once the layout is
+extracted. The global-route estimate puts about 20 ps more delay on both the clock and the data paths than
+extraction finds. On register paths the two cancel, but on port paths, whose launch counts from the mean
+clock arrival, a median of 8 ps is lost, and on a few SRAM inputs up to 16 ps
+(``runs/restitch_signoff.rst``). ``flow/hold_eco.tcl`` repairs such endpoints on the extracted layout, but
+its incremental routing took up every net again, so it is not part of the flow yet.
 
 ``scripts/clock_report.py`` reports insertion delay and skew for each clock and corner, with register
 and SRAM clock pins apart and together, because the tree builder's own figures count registers only.

@@ -1,9 +1,13 @@
 # Hold repair on the routed database, judged with extracted parasitics
 #
 # Run through the flow's 'run' target from 5_3_fillcell.odb; writes 5_4_hold.odb. Repair after global
-# routing judges hold with estimated parasitics and a 10 ps margin, and in full pass 6 the extracted layout
-# kept only +0.98 ps of it (runs/third_signoff.rst). Here each endpoint under the extracted target gets
-# delay cells at its own pin, so only those nets change, and the router then repairs the changed nets.
+# routing judges hold with estimated parasitics and a 10 ps margin, and the extracted layout keeps less.
+# Here each endpoint near the extracted target gets delay cells at its own pin, so only those nets change,
+# and the router then repairs the changed nets.
+#
+# Not part of the flow: on full pass 7 the placement of 11 cells went through, but the router then took up
+# every net again (717,268 guides, 802,702 markers at 30% of its first iteration) and was stopped
+# (runs/restitch_signoff.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
