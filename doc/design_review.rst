@@ -160,7 +160,8 @@ and P4 included.
 The first synthesis and the first floorplan have run. Synthesis gives 62,282 cells against the 42,000 of
 the plan, with nothing added or removed to reach a size, and ``runs/first_synthesis.rst`` records the
 split by unit, the repair unit included. In the final database of full pass 6
-(``runs/third_signoff.rst``), 109 hold cells drive SRAM inputs and 7,225 more sit mostly in scan links
-(``runs/unit_cells.rst``; the first whole run had 149 and 7,218), so the 5,000 cells budgeted for SRAM hold
-went almost entirely to the chains.
+(``runs/third_signoff.rst``), 109 hold cells drove SRAM inputs and 7,225 more sat mostly in scan links (the
+first whole run had 149 and 7,218), so the 5,000 cells budgeted for SRAM hold went almost entirely to the
+chains. Full pass 7 stitches the links again by clock leaf after the tree, and its final database has 124
+hold cells at SRAM inputs and 2,448 elsewhere (``runs/unit_cells.rst``, ``runs/restitch_signoff.rst``).
 

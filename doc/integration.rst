@@ -72,7 +72,7 @@ closer or further apart than the table says. The LEF gives every shape exactly.
 
 VDD and VSS are M7 straps that run north to south across the whole block. They are 0.288 um wide, each net
 repeats every 5.4 um, and the two nets alternate 2.7 um apart. These straps are the block's supply pins
-(43 for VDD and 44 for VSS in full pass 6).
+(43 for VDD and 44 for VSS in full passes 6 and 7).
 
 
 Clocks, resets and modes
@@ -263,29 +263,31 @@ The sign-off passes rest on the following, as the sign-off command notes them:
 Figures of the final base layout
 ================================
 
-Until the final run of the base revision is recorded, the table holds the figures of full pass 6
-(``runs/third_signoff.rst``, flow of commit 2dea4ee), from the whole ``signoff run`` and our own checks on
-its layout. Slack is taken with extracted parasitics.
+The table holds the figures of full pass 7 (``runs/restitch_signoff.rst``, flow of commit ad815e5), the
+final layout of the base revision, from the whole ``signoff run`` and our own checks on it. Slack is taken
+with extracted parasitics. The timing models' clock-to-output was written on full pass 6 and has not been
+rewritten on full pass 7.
 
 ================================= =================================================================== ===========
 figure                            value                                                               run
 ================================= =================================================================== ===========
-setup slack, SS, both modes       +64.0 ps                                                            full pass 6
-hold slack, FF, both modes        +0.98 ps (``scan_in[0]`` to the SI pin of ``u_peel.pending[368]``), full pass 6
-                                  against at least +6 ps required, a miss that the next run addresses
-port skew, ``clk``, SS            25.8 ps                                                             full pass 6
-clock slew, typical corner        41.0 ps at most                                                     full pass 6
+setup slack, SS, both modes       +50.9 ps                                                            full pass 7
+hold slack, FF, both modes        +4.2 ps (``u_ctrl.u_config.cl_wr_data[36]`` to the check-list RAM's  full pass 7
+                                  ``wd_in[36]``), against at least +6 ps required, a listed miss
+port skew, ``clk``                26.5 ps                                                             full pass 7
+clock slew, typical corner        36.2 ps at most                                                     full pass 7
 ``cor_valid`` clock-to-output     260 to 365 ps (fast model) and 448 to 680 ps (slow model)           full pass 6
                                   over its load range
-power on the workload             156.4 mW at 0.70 V, about 223 mA (estimate)                         full pass 6
-static drop of the block          1.07% (7.5 mV) on VSS, 1.03% (7.2 mV) on VDD                        full pass 6
-controller's share of the drop    0.93% (6.5 mV), 2% less the block's worst rail                      full pass 6
-cells in the final database       71,705, of which 6.3% SLVT                                          full pass 6
-starting utilization              44.9% against the specification's 50%, a listed miss                full pass 6
-utilization of the final database 50.4%, not judged                                                   full pass 6
-scan chains                       15 core chains of 868 or 869 flops and a ring chain of 664          full pass 6
-DRC sample                        87 of the die's 432 windows, 54,569 markers not judged in 14 rules  full pass 6
-                                  that stock blocks also break
-RTL compare points not proved     32 of 43,341 (``u_repair.solution``), resting on 20,000 random      full pass 6
+power on the workload             156.4 mW at 0.70 V, about 223 mA (estimate)                         full pass 7
+static drop of the block          1.07% (7.5 mV) on VSS, 1.03% (7.2 mV) on VDD                        full pass 7
+controller's share of the drop    0.93% (6.5 mV), 2% less the block's worst rail                      full pass 7
+cells in the final database       66,952, of which 6.7% SLVT                                          full pass 7
+starting utilization              44.9% against the specification's 50%, a listed miss                full pass 7
+utilization of the final database 49.2%, not judged                                                   full pass 7
+scan chains                       15 core chains of 868 or 869 flops and a ring chain of 664, ordered full pass 7
+                                  by clock leaf
+DRC sample                        87 of the die's 432 windows a draw, 54,578 markers not judged in 14 full pass 7
+                                  rules that stock blocks also break
+RTL compare points not proved     13 of 43,341 (``u_repair.solution``), resting on 20,000 random      full pass 7
                                   cycles
 ================================= =================================================================== ===========

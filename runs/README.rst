@@ -22,6 +22,10 @@ register-keeping trial  global route                +1.4      0        n/a      
 full pass 5 (31a8643)   GDS, whole sign-off run     +62.7     0        +0.9        0          2,728   n/a          n/a     second_signoff
 full pass 6 (2dea4ee)   GDS, SIGNOFF PASS           +64.0     0        +1.0        0          0       19,806       71,705  third_signoff
 scan restitch trial     global route                +6.8      0        +9.6        0          n/a     n/a          n/a     third_signoff
+pass 6 repeated         global route                +23.9     0        +8.9        0          n/a     n/a          n/a     restitch_signoff
+nearest-unit restitch   global route                +5.0      0        +9.5        0          n/a     n/a          n/a     restitch_signoff
+full pass 7 (ad815e5)   GDS, whole sign-off run     +50.9     0        +4.2        0          0       19,327       66,952  restitch_signoff
+hold stage on pass 7    detailed route, stopped     n/a       n/a      +4.2        n/a        n/a     n/a          n/a     restitch_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -33,9 +37,15 @@ and decap left out) and macros. The register-keeping trial is the synthesis chan
 included, which is 19,752 um2 for full pass 4. Full pass 5 gives the sign-off command's slack and the
 router's markers after its second iteration. Full pass 6 gives the sign-off command's slack, the router's
 markers once it converged (iteration 16), and standard cells (fill, taps and decap left out) and macros.
-The scan restitch trial gives the flow's slack after the repair at global routing, as full pass 3 does.
+The scan restitch trial gives the flow's slack after the repair at global routing, as full pass 3 does, and
+so do the two runs beside full pass 7 that compared it with full pass 6 (the repeat took full pass 6's flow on
+3 threads, the nearest-unit run full pass 7's restitch with one-step hold repair). Full pass 7 gives the
+sign-off command's slack, the router's markers once it converged, and standard cells (fill, taps and decap
+left out) and macros. The hold stage's router was stopped at 30% of its first iteration with 802,702 markers
+counted, and its hold is the extracted figure it started from.
 
 Report excerpts kept here: ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
-pass 6, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
-command's output on full passes 4 and 6), ``signoff.csv`` (its main figures on full pass 6, written by
-``signoff run --record``) and ``colusa_bpd.png`` (full pass 6, final database).
+pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
+command's output on full passes 4 and 6), ``restitch_signoff_report.txt`` (the same on full pass 7), ``signoff.csv``
+(its main figures on full pass 7, written by ``signoff run --record``) and ``colusa_bpd.png`` (full pass 7,
+final database).
