@@ -121,6 +121,60 @@ build/eco/tree.stamp: $(ECO_PATCH) $(ECO_SOURCES)
 	patch -d $(ECO_TREE) -p1 --batch --forward < $(ECO_PATCH)
 	touch $@
 
+# Change-order revision: synthesis of the tree with the flow's own settings in build/eco/flow, the patch of the
+# base's final database (eco/apply_change.tcl) into the flow variant eco, and the flow's finish and GDS steps
+# there. The revision's synthesized netlist, database and GDS are ECO_SYNTH/1_2_yosys.v and
+# ECO_RESULTS/6_final.odb and .gds.
+ECO_VARIANT := eco
+ECO_FLOW := $(abspath build/eco/flow)
+ECO_SYNTH := $(ECO_FLOW)/results/asap7/colusa_bpd/$(ECO_VARIANT)
+ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
+ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
+
+.PHONY: eco eco-synth eco-apply eco-checks eco-count eco-count-selftest eco-prove eco-scan
+
+# The tree's RTL list is known only once it is patched, so the shell expands it.
+eco-synth: eco-tree
+	@mkdir -p $(STAMP_DIR)
+	@$(STAGE) eco-synth $(ECO_SYNTH)/1_synth.odb $(ECO_TREE)/rtl/*.sv $(addprefix $(ECO_TREE)/,$(ECO_SYNTH_INPUTS)) -- \
+	  env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_TREE)/flow/config.mk \
+	  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+eco-apply: finish eco-synth
+	@$(STAGE) eco-apply $(ECO_RESULTS)/5_route.odb $(STAMP_DIR)/finish.key $(STAMP_DIR)/eco-synth.key \
+	  eco/apply_change.tcl eco/logic_patch.py -- \
+	  $(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/apply_change.tcl \
+	  RUN_LOG_NAME_STEM=5_eco ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb
+
+eco: eco-apply
+	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-apply.key -- \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+
+# Disturbance against the specification's limit, equivalence with the synthesized revision, and a shift
+# through the revision's chains. Every check runs, and the target fails if any of them failed.
+eco-checks: eco
+	@status=0; \
+	for check in eco-count eco-prove eco-scan; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+eco-count:
+	openroad -python -exit -no_splash eco/count_changes.py -- --base $(RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb
+
+eco-count-selftest:
+	tests/checks/eco_count/run.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+
+eco-prove:
+	ECO_GOLD=$(ECO_SYNTH)/1_2_yosys.v ECO_GATE=$(ECO_RESULTS)/6_final.v ECO_LIBERTY='$(ECO_LIBERTY)' \
+	  yosys -c eco/prove_eco.tcl
+
+eco-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_leaf.tsv SCAN_BUILD=$(BUILD)/scan_eco
+
 early: place
 	$(SIGNOFF) signoff/colusa_bpd.toml --early $(RESULTS)/3_place.odb
 

@@ -162,3 +162,25 @@ database.
 DRC windows
 -----------
 
+The drc check runs the deck on 87 of the die's 432 windows of 10 um, drawn anew for each ``--seed``. We ran
+it on the final layout with further seeds, each with its own ``--out``, and counted the windows judged with
+``scripts/drc_windows.py``, which places each window by the shapes in the file that the check leaves for it:
+
+====================== ============ ============== ================ ==============================
+run                    windows      not judged     judged so far    markers in judged rules
+                                    before
+====================== ============ ============== ================ ==============================
+whole run (no seed)    87           87             87               0
+``--seed 1``           87           55             142              0
+``--seed 2``           87           40             182              0
+``--seed 3``           87           27             209              0
+``--seed 4``           87           23             232              0
+``--seed 5``           87           11             243              0
+``--seed 6``           87           5              248              0
+====================== ============ ============== ================ ==============================
+
+No draw found a marker in a judged rule; the markers in rules that stock blocks also break (52,569 to 54,702
+a draw) are not judged. Each draw brings fewer new windows than the one before, and after seven draws 184
+windows are still unjudged, so the draw seems to come from a subset of the die that we have not
+identified (the 22 memories, black boxes here, cover about 90 windows' worth of area). Judging every window
+on this layout stays open.

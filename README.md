@@ -46,7 +46,7 @@ whole `signoff run` on it (`runs/restitch_signoff_report.txt`, `runs/signoff.csv
 | static IR drop | at most 2% per rail | 1.07% (7.5 mV), measured with ideal supplies at the M7 pins | `signoff run` (ir) |
 | pin access at macros and boundary | no violation | none | `scripts/pin_access.py` |
 | routing | no violation | router: 0 markers; sign-off: no rule violation, short or open | `signoff run` (routing) |
-| DRC, LVS | no violation | no judged deck marker in the windows drawn (`runs/restitch_signoff.rst`, DRC windows); no short or open traced in the GDS | `signoff run` (drc, lvs) |
+| DRC, LVS | no violation | no judged deck marker in 248 of the die's 432 windows, judged over seven draws; 184 windows not yet judged (`runs/restitch_signoff.rst`, DRC windows); no short or open traced in the GDS | `signoff run` (drc, lvs) |
 | bench | every run passes | 12 of 12 on RTL, and on the synthesized and final netlists from four starts each | `signoff run` (bench, gatesim) |
 | mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff run` (mutants), `tb/README.rst` |
 | coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | `signoff run` (coverage) |
@@ -70,8 +70,13 @@ Open:
   turned it has no legal pin access (five trials, `runs/first_full_pass.rst`).
 - Setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the cause is not traced
   beyond the path itself (`runs/restitch_signoff.rst`).
+- DRC has judged 248 of the die's 432 windows on this layout, in the whole run and six further draws, with no
+  marker in a judged rule; each draw adds fewer new windows (5 in the last), and the other 184 are not judged.
 - The change order's ECO on the routed base, its sign-off configuration, the revision's hand-off views and the
-  release are not done. The revision's RTL, model, bench, cases and specification are in `eco/change_order.patch`
+  release are not done. The ECO scripts in `eco/` (`apply_change.tcl`, `logic_patch.py`, `prove_eco.tcl`,
+  `count_changes.py`) and the `make eco` targets are unfinished: on a copy of the full pass 7 database the
+  patch was placed, and the router then stopped after 37 minutes with DRT-1231 (a pin of an untouched flop
+  without an access point), so no revision layout, count or equivalence result exists yet. The revision's RTL, model, bench, cases and specification are in `eco/change_order.patch`
   (`make eco-tree` applies it to a copy); on the revision the bench passes 12 of 12 runs, including the new
   `+test=peel_force`.
 
