@@ -48,11 +48,13 @@ Plan review
 |     | peeling, repair, halos and the north registers.                           |          | the bank columns, and the outline is set by the larger of the area       | all 22 macros placed legally     |
 |     |                                                                           |          | height and the stack height (165.81 um).                                 |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
-| R9  | 512 degree-8 checks with two variables each in bank 0 put 1,024 edges     | high     | The 640-cycle figure is stated with its conditions (at most 512 edges    | ``+test=workload``               |
-|     | on one bank, so an iteration takes at least 1,024 cycles.                 |          | per bank, rules met), and the compiler reports the worst bank load and   | (``FIGURE iteration_cycles``,    |
-|     |                                                                           |          | ``T_iter``.                                                              | 592 measured), self-tests        |
-|     |                                                                           |          |                                                                          | ``workload_meets_goal`` and      |
-|     |                                                                           |          |                                                                          | ``r9_unbalanced_graph``          |
+| R9  | 512 degree-8 checks with two variables each in bank 0 put 1,024 edges on  | high     | The 640-cycle figure is stated with its conditions (at most 512 edges    | ``+test=workload`` (``FIGURE     |
+|     | one bank, so an iteration takes at least 1,024 cycles.                    |          | per bank, no bank's edges gathered in a few checks, rules met), and the  | iteration_cycles``, 592          |
+|     |                                                                           |          | compiler reports the worst bank load and ``T_iter``. Legal graphs        | measured), self-tests            |
+|     |                                                                           |          | outside the conditions are a listed limitation against the requirement:  | ``workload_meets_goal``,         |
+|     |                                                                           |          | 42 degree-12 checks with all variables in bank 0 need at least 682       | ``r9_unbalanced_graph`` (1,052)  |
+|     |                                                                           |          | cycles with 512 edges on every bank.                                     | and ``crowded_bank_over_640``    |
+|     |                                                                           |          |                                                                          | (738 compiled, a listed miss)    |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | R10 | A flop-held row store needed 15,000 to 17,500 cells, and the hold buffers | medium   | Rows and the check-to-row map live in the counter regfile (repair about  | ``runs/first_synthesis.rst``,    |
 |     | of the 1,916 SRAM input pins were missing from the budget.                |          | 2,500 cells), and 5,000 cells are budgeted for hold buffers.             | cells per unit;                  |
@@ -88,9 +90,11 @@ specification text.
 +=====+===========================================================================+==========+==========================================================================+==================================+
 | F1  | A legal full graph in the hub's fixed order leaves a degree-12 check in   | high     | The compiler defines the graph order and the hub follows it. The         | self-tests                       |
 |     | every layer, so rule 3 holds every layer at 12 slots and ``T_iter`` is at |          | condition is stated as ``T_iter <= 640`` for the compiled schedule, with | ``mixed_degrees_given_order``    |
-|     | least 792. Adjacent layers that share a variable need 10 slots, so at     |          | what meets it in practice, and legal graphs that still exceed 640 are    | and ``mixed_degrees_sorted``     |
-|     | least 660. The stated condition only restated the figure, and the hub's   |          | listed as a limitation against the requirement. The compiler can layer   | (the review's graph, 792 in the  |
-|     | fixed order contradicted the compiler adding layers.                      |          | the checks sorted by degree.                                             | hub's order and 605 compiled)    |
+|     | least 792. Adjacent layers that share a variable need 10 slots, so at     |          | what meets it in practice. The compiler can layer the checks sorted by   | and ``mixed_degrees_sorted``     |
+|     | least 660. The stated condition only restated the figure, and the hub's   |          | degree, and it keeps the checks of a variable two layers apart. Legal    | (the review's graph, 792 in the  |
+|     | fixed order contradicted the compiler adding layers.                      |          | graphs that still exceed 640 are listed as a limitation against the      | hub's order and 605 compiled),   |
+|     |                                                                           |          | requirement. The one that runs comes from a crowded bank, not from this  | ``crowded_bank_over_640`` (738   |
+|     |                                                                           |          | case.                                                                    | compiled)                        |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | F2  | Checks c0 and c1 are unsatisfied, variable 2000 is in both, and a chain   | medium   | Selection is breadth-first. Marks set in a pass are kept in counter      | ``+test=repair`` (the review's   |
 |     | of 32 low-confidence variables starts at c0. Marks that counted within    |          | words 40 to 47 and merged in 8 cycles at the end of the pass, so they    | window of the repair case), the  |

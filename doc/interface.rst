@@ -246,21 +246,33 @@ Iteration time
 
 The required iteration of at most 640 cycles on a full graph of 4,096 edges is met when the compiled
 schedule has ``T_iter <= 640``. In practice a full graph gets there when no bank carries more than 512
-edges and the compiler can form layers of checks of nearly equal degree that meet the hazard rule
-without lengthening. For example, 512 checks of degree 8 in 64 layers of 8 slots give
-``T_iter = 512 + 8 + 12 = 532``, which leaves 108 cycles for idle entries and lengthening.
+edges, no bank's edges are gathered in a few checks, and the compiler can form layers of checks of nearly
+equal degree that meet the hazard rule without lengthening. For example, 512 checks of degree 8 in 64
+layers of 8 slots give ``T_iter = 512 + 8 + 12 = 532``, which leaves 108 cycles for idle entries and
+lengthening.
 
-Some legal graphs exceed 640 cycles on this architecture, and this is a limitation against the
-requirement. Three examples follow.
+Some legal full graphs exceed 640 cycles on this architecture with any schedule, and this is a limitation
+against the requirement. The model's self-tests compile two of them.
 
 - A graph that puts 1,024 edges on bank 0 needs at least 1,024 pass-1 slots, since a bank serves one read
-  a slot, so ``T_iter`` is at least 1,037.
-- A graph with many degree-12 checks that share variables, so that a layering sorted by degree cannot
-  gather them into a few layers, can leave a degree-12 check in every one of the 64 layers. Rule 3 then
-  makes every layer at least 12 slots long, and ``T_iter`` is at least 64 x 12 + 12 + 12 = 792.
-- A graph whose hazard rule forces lengthening exceeds it too. When a variable is read in two adjacent
-  layers, the second needs position p + 9 or later and so at least 10 slots. If that holds for 63 of the
-  64 layers, ``T_iter`` is at least 8 + 63 x 10 + 10 + 12 = 660.
+  a slot, so ``T_iter`` is at least 1,037. Self-test ``r9_unbalanced_graph`` compiles such a graph to
+  ``T_iter = 1,052``, and its schedule does not fit the schedule RAMs either.
+- Banks of 512 edges each are not enough when one bank's edges are gathered in a few checks. Self-test
+  ``crowded_bank_over_640`` builds 42 checks of degree 12 whose variables all lie in bank 0, and 470
+  checks of degrees 7 and 8 on the other banks, with 512 edges on every bank. Two of the 42 checks in one
+  layer would hold it at 24 slots, since bank 0 serves one read a slot, so at best each has a layer of its
+  own of at least 12 slots, and by rule 3 so does the layer after the last of them. The other checks have
+  at most 8 edges, so each of the 42 layers lasts at least 3.5 slots longer than its edges divided by 8,
+  and the layer after them at least 4. Every schedule that meets rules 2 and 3 then has ``T_iter >= 4,096
+  / 8 + 42 x 3.5 + 4 + 7 + 12 = 682`` (the 7 is the shortest last layer). The compiler gives 738 (728 in
+  the graph's own order).
+
+Two other effects lengthen an iteration, but no run shows either of them pushing a legal graph past 640
+cycles. A degree-12 check in every layer holds every layer at 12 slots by rule 3 (64 x 12 + 12 + 12 =
+792), and the mixed graph of the self-tests has that in its own order. The compiler regroups it by degree
+to 605 cycles, and no graph is known whose shared variables stop that. A variable read in two adjacent
+layers needs 10 slots in the second (position p + 9 or later), but the compiler keeps the checks of a
+variable at least two layers apart.
 
 
 Arithmetic
@@ -737,9 +749,10 @@ Limitations
   and its accept bit decided as usual, but nothing is written, pushed or counted.
 - ITER_CYCLES has 10 bits, but ``T_iter`` can reach 64 x 16 + 16 + 12 = 1,052 cycles. Every ``T_iter``
   above 1,023 reads as 1,023. A schedule that meets the 640-cycle figure is not affected.
-- Some legal graphs cannot be scheduled within the required 640 cycles per iteration on this
-  architecture (see `Iteration time`_). This is a limitation against the requirement. The compiler
-  reports ``T_iter`` for every graph, so such a graph is known before it is loaded.
+- Some legal full graphs cannot be scheduled within the required 640 cycles per iteration on this
+  architecture, even with 512 edges on every bank (see `Iteration time`_, self-tests
+  ``r9_unbalanced_graph`` and ``crowded_bank_over_640``). This is a limitation against the requirement.
+  The compiler reports ``T_iter`` for every graph, so such a graph is known before it is loaded.
 - The selection of repair is slow in the worst case. A pass takes 4 cycles per bank word of 32
   variables, d + 3 cycles for every low-confidence variable that it examines and does not select, and
   2d + 3 cycles for one that it selects (d is the variable's degree). A pass that adds a variable is

@@ -257,12 +257,16 @@ graph uses 60 of them, and the testbench measures ``T_iter = 592`` on the RTL.
 
 The required 640 cycles are met exactly when the compiled schedule has ``T_iter <= 640``. A full graph
 gets there in practice when no bank carries more than 512 edges (each bank serves one read a cycle, and
-``bank = v[2:0]``) and the compiler can form layers of checks of nearly equal degree that meet the hazard
-rule without lengthening. Some legal graphs cannot. Many degree-12 checks that share variables can leave
-one in every layer, so every layer is 12 slots long and ``T_iter`` is at least 792. A graph that forces
-a variable into adjacent layers lengthens the second to at least 10 slots, which over 63 layers gives
-at least 660. These graphs exceed the requirement on this architecture, and `interface.rst
-<interface.rst>`_ lists this as a limitation together with the exact conditions.
+``bank = v[2:0]``), no bank's edges are gathered in a few checks, and the compiler can form layers of
+checks of nearly equal degree that meet the hazard rule without lengthening. Some legal graphs cannot,
+whatever the schedule. A graph with 1,024 edges on bank 0 needs at least 1,037 cycles (self-test
+``r9_unbalanced_graph`` compiles one to 1,052). With 512 edges on every bank, 42 checks of degree 12 whose
+variables all lie in bank 0 need a layer of 12 slots each, which costs at least 682 cycles (self-test
+``crowded_bank_over_640`` compiles such a graph to 738). These graphs exceed the requirement on this
+architecture, and `interface.rst <interface.rst>`_ lists this as a limitation together with the exact
+conditions. A degree-12 check in every layer or a variable in adjacent layers lengthens an iteration too,
+but no graph has been shown to force either past 640 cycles (the mixed graph, 792 cycles in its own
+order, compiles to 605).
 
 The schedule rules that make the lockstep safe (bank-distinct slots, non-overlapping pass-2 writes and a
 read-after-write distance of 9 slots) are stated in `interface.rst <interface.rst>`_. The hardware checks
@@ -778,10 +782,13 @@ Verification
 The reference model (``model/``) holds the decoder, the schedule compiler with its rule verifier, and the
 case writer, which writes the cases in ``tests/cases/`` that the testbench reads. ``python3
 model/selftest.py`` runs the model's self-tests, prints one line per test and a closing count, and fails
-on any failed test. Among them the design review relies on ``r1_graph_fits``,
-``compiler_rejects_full_pair``, ``verifier_rule1`` to ``verifier_rule6`` (one broken schedule per rule),
-``stale_flags_r4``, ``framing``, ``workload_meets_goal``, ``r9_unbalanced_graph``, ``erasure_loop``,
-``formats``, ``selection_breadth_first``, ``mixed_degrees_given_order`` and ``mixed_degrees_sorted``.
+on any failed test. After the count it prints a ``MISS`` line for every listed miss against the
+requirements, which the test that finds it passes, because what it checks is that the miss exists.
+Among them the design review relies on ``r1_graph_fits``, ``compiler_rejects_full_pair``,
+``verifier_rule1`` to ``verifier_rule6`` (one broken schedule per rule), ``stale_flags_r4``,
+``framing``, ``workload_meets_goal``, ``r9_unbalanced_graph``, ``crowded_bank_over_640`` (a listed miss),
+``erasure_loop``, ``formats``, ``selection_breadth_first``, ``mixed_degrees_given_order`` and
+``mixed_degrees_sorted``.
 
 The self-checking testbench ``tb/colusa_bpd_tb.sv`` is written from `interface.rst <interface.rst>`_ and
 compares every output beat and status word with the model. Its runs are:

@@ -1,8 +1,11 @@
-"""Decoding graphs: the full-size workload graph, the R1 and R9 graphs, small random graphs and gadgets."""
+"""Decoding graphs: the full-size workload graph, the R1, R9, mixed and crowded graphs, small random graphs and
+gadgets."""
 
 import random
 
 from bpd_model import BANKS, LANES, MAX_CHECK_DEGREE, MAX_VAR_DEGREE
+
+CROWDED = 42
 
 
 class GraphError(Exception):
@@ -243,6 +246,63 @@ def _r9_bank0(bank, free):
             for i in range(16):
                 groups.append([(block + a + 4 * k, free[block + a + 4 * k][i]) for k in range(4)])
     return groups
+
+
+def crowded_slot_banks(seed):
+    """42 checks of degree 12 with every edge in bank 0, one in each of layers 0..41, and 470 checks of
+    degrees 7 and 8 on the other banks (4,096 edges, 512 on every bank).
+
+    The 8 bank-0 edges that the crowded checks leave over go to filler checks of layers 43 to 63, and the
+    other filler edges take banks 1 to 7 in turn.
+    """
+    rng = random.Random(seed)
+    fillers = CROWDED * (LANES - 1) + (64 - CROWDED) * LANES
+    eights = 4096 - MAX_CHECK_DEGREE * CROWDED - 7 * fillers
+    degrees = [8] * eights + [7] * (fillers - eights)
+    rng.shuffle(degrees)
+    spare = {(43, 1), (45, 0), (48, 1), (52, 0), (56, 0), (58, 1), (61, 0), (63, 1)}
+    turn = 0
+    slots = []
+    for layer in range(64):
+        row = []
+        for lane in range(LANES):
+            if layer < CROWDED and lane == layer % LANES:
+                row.append([0] * MAX_CHECK_DEGREE)
+                continue
+            banks = []
+            for p in range(degrees.pop()):
+                if p == 0 and (layer, lane) in spare:
+                    banks.append(0)
+                else:
+                    banks.append(1 + turn % 7)
+                    turn += 1
+            row.append(banks)
+        slots.append(row)
+    return slots
+
+
+def _crowded_bank0(bank, free):
+    """Crowded checks j, j+14 and j+28 share six bank-0 variables pairwise, and the filler's eight bank-0
+    edges form four variables of degree 2."""
+    if bank != 0:
+        return None
+    pools = [list(slots) for slots in free]
+    groups = []
+    for j in range(CROWDED // 3):
+        a, b, c = j, j + CROWDED // 3, j + 2 * CROWDED // 3
+        for x, y in ((a, b), (b, c), (c, a)):
+            for _ in range(6):
+                groups.append([(x, pools[x].pop()), (y, pools[y].pop())])
+    spare = [(layer, pools[layer].pop()) for layer in range(CROWDED, 64) if pools[layer]]
+    for i in range(0, len(spare), 2):
+        groups.append(spare[i:i + 2])
+    return groups
+
+
+def crowded_graph(seed=61):
+    """Every bank carries 512 edges, but bank 0 serves one read a slot, so a layer with two crowded checks
+    lasts 24 slots, and one with a single crowded check at least 12."""
+    return layered_graph(crowded_slot_banks(seed), 256, 0.35, seed, name="crowded", preset=_crowded_bank0)
 
 
 def random_graph(m, n, degrees, seed, span=12, max_check_degree=8, name="random"):

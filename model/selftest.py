@@ -7,21 +7,22 @@ import random
 import sys
 
 from bpd_model import (
-    LANES, Block, Decoder, Image, pack_checklist, pack_sched_word, sat, solve_gf2,
+    DRAIN, LANES, MAX_CHECK_DEGREE, Block, Decoder, Image, pack_checklist, pack_sched_word, sat, solve_gf2,
     unpack_checklist, unpack_sched_word, window_beats,
 )
 from compiler import (
     CompileError, Schedule, compile_graph, order_layer,
 )
 from graph import (
-    Graph, chain_gadget, conflict_gadget, grid_graph, layered_graph, loop_gadget, mixed_graph, pair_gadget,
-    r1_graph, r9_graph, stale_flag_gadget, starve_gadget, workload_graph,
+    Graph, chain_gadget, conflict_gadget, crowded_graph, grid_graph, layered_graph, loop_gadget, mixed_graph,
+    pair_gadget, r1_graph, r9_graph, stale_flag_gadget, starve_gadget, workload_graph,
 )
 import make_cases
 from verify import verify
 
 CONFIG = {"max_iter": 12, "prior": 64, "threshold": 32}
 TESTS = []
+MISSES = []
 
 
 class Failure(Exception):
@@ -130,6 +131,47 @@ def r9_unbalanced_graph():
         packed = "does not fit the schedule RAMs either"
     return "bank 0 carries 1,024 edges, T_iter %d above 640 (outside the conditions), %s" % (
         schedule.t_iter, packed)
+
+
+def crowded_floor(graph):
+    """Least T_iter of any schedule of a full graph that meets rules 2 and 3.
+
+    Take the checks of full degree whose edges all lie in bank 0 (crowded) and let every other check have
+    degree dmin to dmax. A layer with b crowded checks lasts at least 12b slots, since bank 0 serves one read
+    a slot, but holds at most 12b + dmax(8 - b) edges, so it lasts at least 7(12 - dmax)/8 slots per crowded
+    check beyond its edges / 8. The layer after the last crowded one lasts 12 slots by rule 3, or the last
+    layer is crowded and counts twice in T_iter.
+    """
+    crowded = [vars_ for vars_ in graph.checks if len(vars_) == MAX_CHECK_DEGREE and all(v & 7 == 0 for v in vars_)]
+    others = [len(vars_) for vars_ in graph.checks if vars_ not in crowded]
+    dmin, dmax = min(others), max(others)
+    floor = graph.edge_count / LANES + len(crowded) * 7 * (MAX_CHECK_DEGREE - dmax) / 8
+    if crowded:
+        floor += min(MAX_CHECK_DEGREE - dmax + dmin, MAX_CHECK_DEGREE)
+    else:
+        floor += dmin
+    return len(crowded), int(-(-floor // 1)) + DRAIN
+
+
+@test
+def crowded_bank_over_640():
+    graph = crowded_graph(61)
+    schedule = compile_graph(graph)
+    report = verify(schedule.image(CONFIG))
+    expect(report.ok, "compiled schedule fails the verifier: %s" % report.errors[:3])
+    expect(graph.m == 512 and graph.n == 2048 and graph.edge_count == 4096, "not a full graph")
+    expect(report.bank_load == [512] * 8, "bank loads %s" % report.bank_load)
+    crowded, floor = crowded_floor(graph)
+    expect(crowded == 42 and floor == 682, "%d crowded checks, floor %d" % (crowded, floor))
+    expect(report.t_iter == schedule.t_iter == 738, "compiled T_iter %d" % schedule.t_iter)
+    given = compile_graph(graph, placed=True, pack=False)
+    expect(given.t_iter == 728, "T_iter %d in the given order" % given.t_iter)
+    workload = compile_graph(workload_graph(11), placed=True, pack=False)
+    expect(crowded_floor(workload.graph) == (0, 531) and workload.t_iter <= 640, "workload seen as over 640")
+    MISSES.append("640-cycle iteration: crowded_bank_over_640 compiles to T_iter %d (%d in its given order, "
+                  "at least %d for any schedule) with every bank at 512 edges" % (schedule.t_iter, given.t_iter, floor))
+    return "42 degree-12 checks all in bank 0, banks at 512: T_iter %d compiled, %d given, at least %d, a miss" % (
+        schedule.t_iter, given.t_iter, floor)
 
 
 def layer_degrees(schedule):
@@ -562,6 +604,8 @@ def main():
             print("FAIL %-26s %s: %s" % (function.__name__, type(error).__name__, error))
             failed += 1
     print("%d passed, %d failed" % (passed, failed))
+    for miss in MISSES:
+        print("MISS %s" % miss)
     return 1 if failed else 0
 
 
