@@ -304,7 +304,11 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Two sites of padding keep the new cells off the pins of the locked cells beside them. With the flow's one
+# site, the router found no access point on a neighbour's SE pin (DRT-1231) after about 25 minutes.
+foreach inst $::new_cells {
+  dpl::set_padding_inst $inst 2 2
+}
 detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
@@ -323,7 +327,24 @@ foreach name [lsort -unique $::changed_nets] {
 }
 puts "ECO: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+# A pin left without an access point stops the router (DRT-1231). Its net then
+# is routed from scratch and the router runs once more, the usual remedy. The error carries only its code, so
+# the pin is read from this run's log.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
+  set text [read $log]
+  close $log
+  if {![string match *DRT-1231* $message]
+      || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "ECO: no access point on $inst_name/$pin_name, routing [$net getName] from scratch and the router again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+}
 
 # Fill
 # The filler placement fills every gap again. Wherever it puts the base's filler back in its place, that
