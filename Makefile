@@ -37,7 +37,7 @@ CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
-.PHONY: all synth floorplan place cts grt route finish handoff layout-image cases bench mutants coverage early check-floorplan \
+.PHONY: all synth floorplan place cts grt route hold hold-eco finish handoff layout-image cases bench mutants coverage early check-floorplan \
   signoff check-layout ci clean-flow
 
 all: finish
@@ -69,9 +69,19 @@ route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMP_DIR)/grt.key $(DETAIL_ROUTE_INPUTS) -- \
 	  $(call ORFS_CALL,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Hold repair on the routed database with extracted parasitics (flow/hold_eco.tcl). It reads the router's
+# 5_3_fillcell.odb, and its result replaces 5_route.odb for the finish steps.
+hold: route
+	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl -- \
+	  $(MAKE) --no-print-directory hold-eco
+
+hold-eco:
+	$(call ORFS_CALL,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold
+	cp $(RESULTS)/5_4_hold.odb $(RESULTS)/5_route.odb
+
 # Final database and netlist, then the GDS
-finish: route
-	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/route.key -- \
+finish: hold
+	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/hold.key -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views for chip integration
@@ -106,7 +116,9 @@ coverage:
 	$(SIGNOFF) signoff/colusa_bpd.toml --only coverage
 
 # Change-order revision: the tracked files as they stand, copied to build/eco/tree with
-# eco/change_order.patch applied, and copied again when the patch or a tracked file changes
+# eco/change_order.patch applied, and copied again when the patch or a tracked file changes. The tree's
+# build/ is a link to this build folder, so signoff/colusa_bpd_eco.toml names the same files from either
+# root; its sign-off runs from the tree, where design.json, RTL and bench are the revision's.
 ECO_TREE := build/eco/tree
 ECO_PATCH := eco/change_order.patch
 ECO_SOURCES := $(filter-out $(ECO_PATCH),$(wildcard $(shell git ls-files)))
@@ -119,6 +131,7 @@ build/eco/tree.stamp: $(ECO_PATCH) $(ECO_SOURCES)
 	mkdir -p $(ECO_TREE)
 	printf '%s\0' $(ECO_SOURCES) | tar -c --null -T - -f - | tar -x -f - -C $(ECO_TREE)
 	patch -d $(ECO_TREE) -p1 --batch --forward < $(ECO_PATCH)
+	ln -sfn ../.. $(ECO_TREE)/build
 	touch $@
 
 # Change-order revision: synthesis of the tree with the flow's own settings in build/eco/flow, the patch of the
@@ -132,7 +145,8 @@ ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
 
-.PHONY: eco eco-synth eco-apply eco-checks eco-count eco-count-selftest eco-prove eco-scan
+.PHONY: eco eco-synth eco-apply eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
+  signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
 eco-synth: eco-tree
@@ -175,6 +189,17 @@ eco-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_leaf.tsv SCAN_BUILD=$(BUILD)/scan_eco
 
+# The revision's configuration against the lock (from this root, where the locked limits are compared), and
+# its design and bench checks from the patched tree
+ECO_SIGNOFF = cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(abspath $(SIGNOFF_OUT))_eco) \
+  $(SIGNOFF_FLAGS) signoff/colusa_bpd_eco.toml
+
+eco-lock:
+	$(SIGNOFF) signoff/colusa_bpd_eco.toml --only lock
+
+eco-bench: eco-tree
+	$(ECO_SIGNOFF) --only design,bench
+
 early: place
 	$(SIGNOFF) signoff/colusa_bpd.toml --early $(RESULTS)/3_place.odb
 
@@ -183,13 +208,29 @@ check-floorplan: place
 	openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb \
 	  --config flow/config.mk --pins flow/pin_order.txt --pending signoff/pending
 
-# The whole sign-off run from the routed database and GDS, then the project's own checks
-signoff: finish
+# The whole sign-off runs of both revisions from their routed databases and GDS, then the project's own
+# checks. Every part runs, and the target fails if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: finish
 	@status=0; \
 	$(SIGNOFF) signoff/colusa_bpd.toml || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
+	exit $$status
+
+# With --record the revision's figures land in the tree's copy of runs/signoff.csv, and are copied back here
+signoff-eco: eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-lock || status=1; \
+	$(ECO_SIGNOFF) || status=1; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv;) \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Outline, pins, memories, layers and chains on the final database
@@ -204,6 +245,8 @@ include scripts/scan.mk
 ci:
 	$(PYTHON) model/selftest.py
 	$(MAKE) bench
+	$(MAKE) eco-lock
+	$(MAKE) eco-bench
 	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) place

@@ -327,23 +327,32 @@ foreach name [lsort -unique $::changed_nets] {
 }
 puts "ECO: $rerouted nets routed again"
 global_route -end_incremental
-# A pin left without an access point stops the router (DRT-1231). Its net then
-# is routed from scratch and the router runs once more, the usual remedy. The error carries only its code, so
-# the pin is read from this run's log.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
+# A pin left without an access point stops the router (DRT-1231), on nets that were not changed. The net of
+# that pin then loses its wires too and the router runs once more, the usual remedy. The error carries only
+# its code, so the pins are read from this run's log.
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
+    set routed 1
+    break
+  }
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
   set text [read $log]
   close $log
-  if {![string match *DRT-1231* $message]
-      || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
     error $message
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "ECO: no access point on $inst_name/$pin_name, routing [$net getName] from scratch and the router again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach {match inst_name pin_name} $pins {
+    set net [[[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name] getNet]
+    puts "ECO: no access point on $inst_name/$pin_name, [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+}
+if {!$routed} {
+  error "ECO: the router stopped three times on pins without access points"
 }
 
 # Fill
@@ -367,8 +376,13 @@ puts "ECO: [llength $fillers] fill cells in the base, $restored of them back in 
 global_connect
 check_placement
 
-# Extracted slack at both corners, in ps. The base is not timed here, because its parasitics would stay in
-# memory through the router, which already needs about 30 GB on this block.
+# Results of the revision for the flow's finish steps, written before the extraction below
+file copy -force $base_results/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/5_route.v
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Extracted slack at both corners, in ps, for the record. The base is not timed here, because its
+# parasitics would stay in memory through the router, which already needs about 30 GB on this block.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco.spef
@@ -376,8 +390,3 @@ read_spef -corner slow $::env(RESULTS_DIR)/5_eco.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_eco.spef
 puts [format "ECO slack: setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-
-# Results of the revision for the flow's finish steps
-file copy -force $base_results/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/5_route.v
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

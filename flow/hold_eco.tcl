@@ -1,13 +1,14 @@
 # Hold repair on the routed database, judged with extracted parasitics
 #
-# Run through the flow's 'run' target from 5_3_fillcell.odb; writes 5_4_hold.odb. Repair after global
-# routing judges hold with estimated parasitics and a 10 ps margin, and the extracted layout keeps less.
-# Here each endpoint near the extracted target gets delay cells at its own pin, so only those nets change,
-# and the router then repairs the changed nets.
+# Run through the flow's 'run' target from 5_3_fillcell.odb; writes 5_4_hold.odb, which replaces
+# 5_route.odb for the finish steps. Repair after global routing judges hold with estimated parasitics and a
+# 10 ps margin, and the extracted layout keeps less: the estimate puts about 20 ps more delay on clock and
+# data paths than extraction, which cancels on register paths but costs port paths and some SRAM inputs up
+# to 16 ps (runs/restitch_signoff.rst). Here each endpoint near the extracted target gets a delay cell at
+# its own pin, so only those nets change, and the router routes the changed nets and keeps the others.
 #
-# Not part of the flow: on full pass 7 the placement of 11 cells went through, but the router then took up
-# every net again (717,268 guides, 802,702 markers at 30% of its first iteration) and was stopped
-# (runs/restitch_signoff.rst).
+# The extraction runs in a session of its own (flow/extract_spef.tcl): extracting in this session before
+# routing left the router 802,702 markers at 30% of its first iteration on full pass 7.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -21,20 +22,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Endpoints within 2 ps of the target are repaired to the target plus a 4 ps guard for the change in
-# parasitics that the new wires bring, and a delay cell goes in only where setup has 60 ps before it. BUFx2 adds about 10 ps at the fast corner, so
-# a short endpoint rarely gets more than it needs. Times in ps, as in the library.
+# Endpoints within 4 ps of the target are repaired to the target plus a 4 ps guard for the change in
+# parasitics that the new wires bring, and a delay cell goes in only where setup has 60 ps before it. BUFx2
+# adds about 10 ps at the fast corner, so a short endpoint rarely gets more than it needs. Times in ps, as in
+# the library.
 set target 6.0
-set select 2.0
+set select 4.0
 set guard 4.0
 set setup_floor 60.0
 set delay_cell BUFx2_ASAP7_75t_R
 
-# Extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted parasitics, from a session of its own, read for each corner
 set spef $::env(RESULTS_DIR)/5_4_hold_before.spef
-write_spef $spef
+exec env EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=$spef \
+  $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] extract_spef.tcl] >@ stdout 2>@ stderr
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_worst_slack -max
@@ -149,6 +151,12 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
+# Two sites of padding keep the new cells off the pins of the locked cells beside them (eco/apply_change.tcl)
+foreach inst [$block getInsts] {
+  if {[string match hold_eco_* [$inst getName]]} {
+    dpl::set_padding_inst $inst 2 2
+  }
+}
 detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
@@ -163,13 +171,41 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+# A pin left without an access point stops the router (DRT-1231), on nets that were not changed. The net of
+# that pin then loses its wires too and the router runs once more. The error carries only its code, so the
+# pin is read from this run's log.
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
+    set routed 1
+    break
+  }
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
+    error $message
+  }
+  foreach {match inst_name pin_name} $pins {
+    set net [[[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name] getNet]
+    puts "Hold ECO: no access point on $inst_name/$pin_name, [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {!$routed} {
+  error "Hold ECO: the router stopped three times on pins without access points"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb
 
-# Extracted again, for the record; sign-off extracts on its own
+# Extracted again, for the record, after the database is written; sign-off extracts on its own
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_hold_after.spef
 write_spef $spef
@@ -179,5 +215,3 @@ report_worst_slack -max
 report_worst_slack -min
 puts "Hold ECO: fast-corner endpoints under $target ps after routing:\
   [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]]"
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb
