@@ -88,16 +88,29 @@ finish: hold
 # Each corner's timing model is written in a session of its own, since with both corners loaded the fast
 # model takes the slow corner's clock-to-output, and from the functional constraints without their driving
 # cell (flow/handoff_views.tcl).
+# Each revision's views go to a folder of its own: build/flow/handoff/base and build/flow/handoff/eco.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl CORNERS=$(1) RUN_LOG_NAME_STEM=handoff_$(1)
-handoff: finish
-	@mkdir -p $(HANDOFF)
-	$(call HANDOFF_VIEWS,slow)
-	$(call HANDOFF_VIEWS,fast)
-	cp $(RESULTS)/colusa_bpd_slow.lib $(RESULTS)/colusa_bpd_fast.lib $(RESULTS)/colusa_bpd.lef $(RESULTS)/colusa_bpd_views.sdc $(HANDOFF)/
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/colusa_bpd_func.sdc constraints/colusa_bpd_shift.sdc flow/pin_order.txt $(HANDOFF)/
-	@ls -l $(HANDOFF)
+HANDOFF_VIEWS = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl CORNERS=$(2) \
+  RUN_LOG_NAME_STEM=handoff_$(2)
+HANDOFF_COPY = mkdir -p $(HANDOFF)/$(1) && \
+  cp $(2)/colusa_bpd_slow.lib $(2)/colusa_bpd_fast.lib $(2)/colusa_bpd.lef $(2)/colusa_bpd_views.sdc \
+  $(2)/6_final.gds $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.spef \
+  constraints/colusa_bpd_func.sdc constraints/colusa_bpd_shift.sdc flow/pin_order.txt $(HANDOFF)/$(1)/
+
+.PHONY: handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+handoff-base: finish
+	$(call HANDOFF_VIEWS,base,slow)
+	$(call HANDOFF_VIEWS,base,fast)
+	$(call HANDOFF_COPY,base,$(RESULTS))
+	@ls -l $(HANDOFF)/base
+
+handoff-eco: eco
+	$(call HANDOFF_VIEWS,$(ECO_VARIANT),slow)
+	$(call HANDOFF_VIEWS,$(ECO_VARIANT),fast)
+	$(call HANDOFF_COPY,eco,$(ECO_RESULTS))
+	@ls -l $(HANDOFF)/eco
 
 layout-image: finish
 	$(PYTHON_EXE) scripts/layout_image.py $(RESULTS)/6_final.odb $(BUILD)/colusa_bpd.png

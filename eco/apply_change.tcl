@@ -315,6 +315,47 @@ dict for {name status} $statuses {
 }
 check_placement -verbose
 
+# Nets of the cells beside the new ones lose their wires as well. Left in place, their wires crowd the new
+# pins, and in the hold repair with delay cells the router kept 36 markers there that it could not clear
+# (runs/hold_eco.rst). Clock nets keep their wires unless a new register joins them.
+set margin [expr {$dbu}]
+set tile [expr {10 * $dbu}]
+set near [dict create]
+foreach inst $::new_cells {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set x [expr {[lindex $area 0] / $tile}]} {$x <= [lindex $area 2] / $tile} {incr x} {
+    for {set y [expr {[lindex $area 1] / $tile}]} {$y <= [lindex $area 3] / $tile} {incr y} {
+      dict lappend near $x,$y $area
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::new_cells $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]
+  if {![dict exists $near $key]} continue
+  set beside 0
+  foreach area [dict get $near $key] {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set beside 1
+      break
+    }
+  }
+  if {!$beside} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend ::changed_nets [$net getName]
+    }
+  }
+}
+puts "ECO: $neighbours cells beside the new ones"
+
 # Routing of the nets whose pins changed
 set rerouted 0
 foreach name [lsort -unique $::changed_nets] {
@@ -344,7 +385,11 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     error $message
   }
   foreach {match inst_name pin_name} $pins {
-    set net [[[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name] getNet]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
     puts "ECO: no access point on $inst_name/$pin_name, [$net getName] loses its wires"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -1,14 +1,16 @@
-# Hold repair on the routed database, judged with extracted parasitics
+# Hold repair on the routed database by threshold-voltage swaps, judged with extracted parasitics
 #
 # Run through the flow's 'run' target from 5_3_fillcell.odb; writes 5_4_hold.odb, which replaces
 # 5_route.odb for the finish steps. Repair after global routing judges hold with estimated parasitics and a
 # 10 ps margin, and the extracted layout keeps less: the estimate puts about 20 ps more delay on clock and
 # data paths than extraction, which cancels on register paths but costs port paths and some SRAM inputs up
-# to 16 ps (runs/restitch_signoff.rst). Here each endpoint near the extracted target gets a delay cell at
-# its own pin, so only those nets change, and the router routes the changed nets and keeps the others.
+# to 16 ps (runs/restitch_signoff.rst). Here the cells of each short path move to a slower threshold
+# voltage (SLVT to LVT to RVT). The kit draws the three flavours of a cell alike but for the implant
+# layers, so no cell moves and no wire changes. Delay cells with incremental routing left 36 router
+# markers that the router could not clear (runs/hold_eco.rst).
 #
-# The extraction runs in a session of its own (flow/extract_spef.tcl): extracting in this session before
-# routing left the router 802,702 markers at 30% of its first iteration on full pass 7.
+# The extraction runs in a session of its own (flow/extract_spef.tcl); swaps change no wire, so the
+# parasitics read here stay valid to the end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -19,199 +21,104 @@ set ::clock_tree_built 1
 source $::env(COLUSA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
-# Endpoints within 4 ps of the target are repaired to the target plus a 4 ps guard for the change in
-# parasitics that the new wires bring, and a delay cell goes in only where setup has 60 ps before it. BUFx2
-# adds about 10 ps at the fast corner, so a short endpoint rarely gets more than it needs. Times in ps, as in
-# the library.
+# Endpoints under the target plus 4 ps are repaired to the target plus a 2 ps guard for the pin
+# capacitances of the new flavours. A swap stays only where every path through the cell keeps 60 ps of
+# setup. Times in ps, as in the library.
 set target 6.0
 set select 4.0
-set guard 4.0
+set guard 2.0
 set setup_floor 60.0
-set delay_cell BUFx2_ASAP7_75t_R
 
 # Extracted parasitics, from a session of its own, read for each corner
-set spef $::env(RESULTS_DIR)/5_4_hold_before.spef
+set spef $::env(RESULTS_DIR)/5_4_hold.spef
 exec env EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=$spef \
   $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file join [file dirname [info script]] extract_spef.tcl] >@ stdout 2>@ stderr
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-report_worst_slack -max
-report_worst_slack -min
+puts [format "Hold ECO: before, setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-proc endpoint_slack {pin delay corner} {
-  set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner -endpoint_path_count 1]
+proc worst_slack_at {args} {
+  set ends [find_timing_paths {*}$args -endpoint_path_count 1 -group_path_count 1]
   if {![llength $ends]} {
     return ""
   }
   return [get_property [lindex $ends 0] slack]
 }
 
-# Endpoints near the target at the fast corner. A later search frees the path ends of an earlier
-# one, so names and slacks are copied out first.
+# The next slower flavour of a cell, or nothing
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [string range $name 0 end-[string length $from]]$to
+      if {[$::db findMaster $slower] ne "NULL"} {
+        return $slower
+      }
+    }
+  }
+  return ""
+}
+
+# Endpoints near the target at the fast corner. A later search frees the path ends of an earlier one, so
+# names and pins are copied out first.
 set found {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max [expr {$target + $select}]] {
-  lappend found [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+      lappend drivers $pin
+    }
+  }
+  lappend found [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
+                   [lreverse $drivers]]
 }
-set short {}
+puts "Hold ECO: [llength $found] endpoints under [expr {$target + $select}] ps at the fast corner"
+
+# Swaps, nearest the endpoint first
+set swaps {}
+set left {}
 foreach entry $found {
-  lassign $entry name hold
+  lassign $entry name hold drivers
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     set pins [get_ports $name]
   }
-  lappend short [list $name $hold [endpoint_slack $pins max slow]]
-}
-puts "Hold ECO: [llength $short] endpoints under [expr {$target + $select}] ps at the fast corner, extracted"
-foreach entry [lrange [lsort -real -index 1 $short] 0 19] {
-  puts [format "Hold ECO: %-60s hold %+7.2f ps setup %+8.2f ps" {*}$entry]
-}
-
-# Estimated parasitics from here on, so the effect of each delay cell can be measured. An endpoint's
-# predicted extracted slack is its extracted slack plus the change in its estimated slack.
-estimate_parasitics -placement
-set repair {}
-set skipped {}
-foreach entry $short {
-  lassign $entry name hold setup
-  if {![llength [get_pins -quiet $name]]} {
-    lappend skipped [list $name "output port"]
-    continue
-  }
-  if {$setup eq "" || $setup < $setup_floor} {
-    lappend skipped [list $name "setup slack $setup ps under the $setup_floor ps floor"]
-    continue
-  }
-  set pin [get_pins $name]
-  dict set repair $name [list $hold $setup [endpoint_slack $pin min fast] [endpoint_slack $pin max slow] 0]
-}
-
-global_route -start_incremental
-
-set count 0
-set changed_nets {}
-for {set round 1} {$round <= 3} {incr round} {
-  set inserted 0
-  dict for {name record} $repair {
-    lassign $record hold setup hold_estimate setup_estimate cells
-    set pin [get_pins $name]
-    set now [endpoint_slack $pin min fast]
-    set predicted [expr {$hold + $now - $hold_estimate}]
-    if {$predicted >= $target + $guard} continue
-    set setup_now [expr {$setup + [endpoint_slack $pin max slow] - $setup_estimate}]
-    if {$setup_now < $setup_floor} {
-      puts "Hold ECO: $name stops at $cells cells, setup would fall to [format %.1f $setup_now] ps"
-      continue
+  set now $hold
+  foreach driver $drivers {
+    if {$now >= $target + $guard} break
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set original [[$inst getMaster] getName]
+    while {$now < $target + $guard} {
+      set slower [slower_master [[$inst getMaster] getName]]
+      if {$slower eq ""} break
+      set previous [[$inst getMaster] getName]
+      replace_cell [$driver instance] [lindex [get_lib_cells */$slower] 0]
+      set setup [worst_slack_at -through $driver -path_delay max -corner slow]
+      if {$setup ne "" && $setup < $setup_floor} {
+        replace_cell [$driver instance] [lindex [get_lib_cells */$previous] 0]
+        break
+      }
+      set now [worst_slack_at -to $pins -path_delay min -corner fast]
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    lappend changed_nets [[$iterm getNet] getName]
-    set box [$iterm getBBox]
-    set x [expr {double([$box xMin]) / $dbu}]
-    set y [expr {double([$box yMin]) / $dbu}]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name hold_eco_$count -net_name hold_eco_net_$count
-    lappend changed_nets [[$iterm getNet] getName]
-    dict set repair $name [list $hold $setup $hold_estimate $setup_estimate [expr {$cells + 1}]]
-    incr count
-    incr inserted
-  }
-  puts "Hold ECO: round $round inserted $inserted delay cells"
-  if {!$inserted} break
-  estimate_parasitics -placement
-}
-
-# Predicted result for each repaired endpoint
-set left 0
-dict for {name record} $repair {
-  lassign $record hold setup hold_estimate setup_estimate cells
-  set pin [get_pins $name]
-  set predicted [expr {$hold + [endpoint_slack $pin min fast] - $hold_estimate}]
-  set setup_predicted [expr {$setup + [endpoint_slack $pin max slow] - $setup_estimate}]
-  if {$predicted < $target} {
-    incr left
-  }
-  puts [format "Hold ECO: %-60s %d cells, hold %+6.2f -> %+6.2f ps, setup %+7.2f -> %+7.2f ps" \
-    $name $cells $hold $predicted $setup $setup_predicted]
-}
-foreach entry $skipped {
-  puts "Hold ECO: [lindex $entry 0] not repaired ([lindex $entry 1])"
-}
-puts "Hold ECO: $count delay cells at [dict size $repair] endpoints, $left predicted under $target ps,\
-  [llength $skipped] not repaired"
-
-# Only the new cells move: everything else is locked around legalization
-remove_fillers
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[string match hold_eco_* [$inst getName]]} continue
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-# Two sites of padding keep the new cells off the pins of the locked cells beside them (eco/apply_change.tcl)
-foreach inst [$block getInsts] {
-  if {[string match hold_eco_* [$inst getName]]} {
-    dpl::set_padding_inst $inst 2 2
-  }
-}
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
-
-# The changed nets lose their wires and are routed again
-foreach name [lsort -unique $changed_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-# A pin left without an access point stops the router (DRT-1231), on nets that were not changed. The net of
-# that pin then loses its wires too and the router runs once more. The error carries only its code, so the
-# pin is read from this run's log.
-set routed 0
-for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
-    set routed 1
-    break
-  }
-  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
-  if {![string match *DRT-1231* $message] || ![llength $pins]} {
-    error $message
-  }
-  foreach {match inst_name pin_name} $pins {
-    set net [[[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name] getNet]
-    puts "Hold ECO: no access point on $inst_name/$pin_name, [$net getName] loses its wires"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[[$inst getMaster] getName] ne $original} {
+      lappend swaps [list [$inst getName] $original [[$inst getMaster] getName] $name]
     }
   }
-}
-if {!$routed} {
-  error "Hold ECO: the router stopped three times on pins without access points"
+  puts [format "Hold ECO: %-60s hold %+6.2f -> %+6.2f ps" $name $hold $now]
+  if {$now < $target} {
+    lappend left $name
+  }
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+foreach swap $swaps {
+  puts [format "Hold ECO: swap %-50s %s -> %s (for %s)" {*}$swap]
+}
+puts "Hold ECO: [llength $swaps] cells swapped for [llength $found] endpoints,\
+  [llength $left] endpoints left under $target ps"
+puts [format "Hold ECO: after, setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb
-
-# Extracted again, for the record, after the database is written; sign-off extracts on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_hold_after.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_worst_slack -max
-report_worst_slack -min
-puts "Hold ECO: fast-corner endpoints under $target ps after routing:\
-  [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]]"
