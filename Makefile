@@ -158,7 +158,7 @@ ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
 
-.PHONY: eco eco-synth eco-apply eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
+.PHONY: eco eco-synth eco-apply eco-setup eco-setup-run eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
   signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
@@ -175,8 +175,22 @@ eco-apply: finish eco-synth
 	  $(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/apply_change.tcl \
 	  RUN_LOG_NAME_STEM=5_eco ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb
 
-eco: eco-apply
-	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-apply.key -- \
+# Setup repair of the revision by threshold-voltage swaps (eco/setup_swaps.tcl). It reads a copy of the
+# routed ECO taken once for each run of eco-apply, and its result replaces 5_route.odb for the finish steps.
+eco-setup: eco-apply
+	@$(STAGE) eco-setup $(ECO_RESULTS)/5_5_setup.odb $(STAMP_DIR)/eco-apply.key eco/setup_swaps.tcl -- \
+	  $(MAKE) --no-print-directory eco-setup-run
+
+eco-setup-run:
+	if ! cmp -s $(STAMP_DIR)/eco-apply.key $(ECO_RESULTS)/5_4_eco.key; then \
+	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco.odb && cp $(STAMP_DIR)/eco-apply.key $(ECO_RESULTS)/5_4_eco.key; \
+	fi
+	$(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/setup_swaps.tcl \
+	  RUN_LOG_NAME_STEM=5_5_setup
+	cp $(ECO_RESULTS)/5_5_setup.odb $(ECO_RESULTS)/5_route.odb
+
+eco: eco-setup
+	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-setup.key -- \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # Disturbance against the specification's limit, equivalence with the synthesized revision, and a shift

@@ -26,6 +26,8 @@ pass 6 repeated         global route                +23.9     0        +8.9     
 nearest-unit restitch   global route                +5.0      0        +9.5        0          n/a     n/a          n/a     restitch_signoff
 full pass 7 (ad815e5)   GDS, whole sign-off run     +50.9     0        +4.2        0          0       19,327       66,952  restitch_signoff
 hold stage on pass 7    detailed route, stopped     n/a       n/a      +4.2        n/a        n/a     n/a          n/a     restitch_signoff
+hold, delay cells       detailed route, 36 left     +50.9     0        +3.8        n/a        36      n/a          n/a     hold_eco
+final base (96a505b)    GDS, whole sign-off run     +50.9     0        +6.7        0          0       19,327       66,952  final_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -42,10 +44,12 @@ so do the two runs beside full pass 7 that compared it with full pass 6 (the rep
 3 threads, the nearest-unit run full pass 7's restitch with one-step hold repair). Full pass 7 gives the
 sign-off command's slack, the router's markers once it converged, and standard cells (fill, taps and decap
 left out) and macros. The hold stage's router was stopped at 30% of its first iteration with 802,702 markers
-counted, and its hold is the extracted figure it started from.
+counted, and its hold is the extracted figure it started from. The delay-cell hold stage gives its own
+script's slack with its own extraction, and the router's markers when it gave up. The final base is full
+pass 7 with the hold stage of threshold-voltage swaps, and gives the sign-off command's slack.
 
-Report excerpts kept here: ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
+Report excerpts kept here: ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
 command's output on full passes 4 and 6), ``restitch_signoff_report.txt`` (the same on full pass 7), ``signoff.csv``
-(its main figures on full pass 7, written by ``signoff run --record``) and ``colusa_bpd.png`` (full pass 7,
-final database).
+(its main figures on the final base, written by ``signoff run --record``) and ``colusa_bpd.png`` (the final
+base database).

@@ -7,7 +7,7 @@ colusa_bpd,core_area_um2,39267.5
 colusa_bpd,die_area_um2,41023.6
 colusa_bpd,excepted_endpoints,844
 colusa_bpd,exceptions,14
-colusa_bpd,hold_slack_ns,0.004175
+colusa_bpd,hold_slack_ns,0.006653
 colusa_bpd,max_delays_ns,11
 colusa_bpd,period_ns,1
 colusa_bpd,power_mw,156.393
