@@ -158,7 +158,7 @@ ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
 
-.PHONY: eco eco-synth eco-apply eco-setup eco-setup-run eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
+.PHONY: eco eco-synth eco-apply eco-setup eco-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
   signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
@@ -218,14 +218,17 @@ eco-scan:
 
 # The revision's configuration against the lock (from this root, where the locked limits are compared), and
 # its design and bench checks from the patched tree
-ECO_SIGNOFF = cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(abspath $(SIGNOFF_OUT))_eco) \
-  $(SIGNOFF_FLAGS) signoff/colusa_bpd_eco.toml
+ECO_SIGNOFF = (cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(abspath $(SIGNOFF_OUT))_eco) \
+  $(SIGNOFF_FLAGS) signoff/colusa_bpd_eco.toml $(ECO_ONLY))
 
 eco-lock:
-	$(SIGNOFF) signoff/colusa_bpd_eco.toml --only lock
+	signoff run --out build/signoff/colusa_bpd_eco_lock signoff/colusa_bpd_eco.toml --only lock
 
 eco-bench: eco-tree
-	$(ECO_SIGNOFF) --only design,bench
+	$(MAKE) --no-print-directory eco-signoff-run ECO_ONLY="--only design,bench"
+
+eco-signoff-run:
+	$(ECO_SIGNOFF)
 
 early: place
 	$(SIGNOFF) signoff/colusa_bpd.toml --early $(RESULTS)/3_place.odb

@@ -10,4 +10,5 @@ enough to verify the block from. `The integration notes <integration.rst>`_ give
 needs to place four copies of the block: outline, pins, clocks and resets, port budgets, hand-off views,
 the IR-drop share and the hold margin for flat timing, with the open items. `The design review
 <design_review.rst>`_ lists every fault found in the plan and in the later changes to the architecture,
-with its fix and the test or run that covers it.
+with its fix and the test or run that covers it. `The change-order ECO <eco.rst>`_ gives how the second revision is made on the routed base, what
+it changed, its slack before and after, and its equivalence result.

@@ -6,8 +6,10 @@ The controller carries four copies of ``colusa_bpd``, each placed as one hard bl
 every copy abuts the feedforward hub and carries both streams on ``clk``. The west edge carries the
 register ring on ``ring_clk``, taking frames from the block upstream and passing them to the block
 downstream, and below it the scan ports. The south and east edges have no pins. The block takes its supply
-on M7 straps, and M8 and M9 above it belong to the controller. ``make handoff`` writes every view that the
-controller needs from the final database (see `Timing models and views`_).
+on M7 straps, and M8 and M9 above it belong to the controller. The block comes in two revisions, the base
+and the change-order revision with the peeled-variable rule (see `Change-order revision`_), with the same
+outline, pins, clocks and constraints. ``make handoff`` writes every view that the controller needs from
+each revision's final database (see `Timing models and views`_).
 
 Figures that depend on a layout run are kept in one table at the end (`Figures of the final base
 layout`_), each with the run it comes from. The rest is fixed by the frozen netlist, the floorplan scripts
@@ -148,13 +150,15 @@ models.
 Timing models and views
 =======================
 
-``make handoff`` brings the flow up to date and writes these files into ``build/flow/handoff``.
+``make handoff`` brings both revisions up to date and writes these files into ``build/flow/handoff/base``
+and ``build/flow/handoff/eco``.
 
 ======================== ===========================================================================
 file                     content
 ======================== ===========================================================================
 ``6_final.gds``          layout, with the 22 memories as empty cells, because the kit has no
                          layout for them
+``6_final.odb``          routed database
 ``colusa_bpd.lef``       abstract with the pins and supply straps, M1 to M7 blocked over the outline
 ``colusa_bpd_slow.lib``  timing model at the slow corner (SS)
 ``colusa_bpd_fast.lib``  timing model at the fast corner (FF)
@@ -214,21 +218,21 @@ Hold margin for flat timing
 
 The controller times its four blocks flat, and hold inside a block then reads a few picoseconds worse
 than in the block alone (4 to 6 ps on this kit). The block therefore leaves at least 6 ps of hold at FF
-with extracted parasitics on every path, port paths included, on top of the 8 ps hold uncertainty.
-After detailed routing, ``flow/hold_eco.tcl`` adds delay cells at every endpoint near or under that
-margin where setup allows it, and routes only the changed nets again. Full pass 6 ran before that stage
-was added and misses the margin (see the table).
-
+with extracted parasitics on every path, port paths included, on top of the 8 ps hold uncertainty. The
+repair after global routing aims at 10 ps with estimated parasitics, and extraction takes up to 16 ps of
+that from port paths and SRAM inputs. After detailed routing, ``flow/hold_eco.tcl`` therefore judges hold
+with extracted parasitics and moves the cells of each path under 10 ps to a slower threshold voltage, which
+changes no wire. The figure that is left is in the tables at the end.
 
 Change-order revision
 =====================
 
-The second revision adds the peeled-variable rule of the change order, selected by CTRL[4] (PEEL_FORCE),
-and its own ``doc/interface.rst`` states the rule and its timing. It is an ECO on the routed base, with
-the macros, pins, power grid and clock tree frozen, so it has the same outline, pins and clocks as the
-base revision. It gets its own hand-off views from its own database, and its figures will follow from its
-own run.
-
+The second revision adds the peeled-variable rule of the change order, selected by CTRL[4] (PEEL_FORCE).
+Its own ``doc/interface.rst`` (in the patched tree that ``make eco-tree`` writes) states the rule and its
+timing. It is an ECO on the final base layout, with the macros, pins, power grid and clock tree frozen, so
+it has the same outline, pins, clocks, resets, port budgets and constraints as the base revision. Its
+views come from its own database into ``build/flow/handoff/eco``, and ``doc/eco.rst`` gives what the ECO
+changed, its slack before and after, and the result of its sign-off run.
 
 Open items and what the passes rest on
 ======================================
@@ -263,31 +267,28 @@ The sign-off passes rest on the following, as the sign-off command notes them:
 Figures of the final base layout
 ================================
 
-The table holds the figures of full pass 7 (``runs/restitch_signoff.rst``, flow of commit ad815e5), the
-final layout of the base revision, from the whole ``signoff run`` and our own checks on it. Slack is taken
-with extracted parasitics. The timing models' clock-to-output was written on full pass 6 and has not been
-rewritten on full pass 7.
+The table holds the figures of the final base layout (``runs/final_signoff.rst``, flow of commit 96a505b):
+full pass 7 with the hold stage, from the whole ``signoff run`` and our own checks on it, and from the
+hand-off views that ``make handoff`` wrote from it. Slack is taken with extracted parasitics.
 
 ================================= =================================================================== ===========
 figure                            value                                                               run
 ================================= =================================================================== ===========
-setup slack, SS, both modes       +50.9 ps                                                            full pass 7
-hold slack, FF, both modes        +4.2 ps (``u_ctrl.u_config.cl_wr_data[36]`` to the check-list RAM's  full pass 7
-                                  ``wd_in[36]``), against at least +6 ps required, a listed miss
-port skew, ``clk``                26.5 ps                                                             full pass 7
-clock slew, typical corner        36.2 ps at most                                                     full pass 7
-``cor_valid`` clock-to-output     260 to 365 ps (fast model) and 448 to 680 ps (slow model)           full pass 6
+setup slack, SS, both modes       +50.9 ps                                                            final base
+hold slack, FF, both modes        +6.65 ps (``ring_in_data[12]`` to ``u_ring.in_data[12]``), against  final base
+                                  at least +6 ps required
+port skew, ``clk``                26.5 ps                                                             final base
+clock slew, typical corner        36.2 ps at most                                                     final base
+``cor_valid`` clock-to-output     261 to 366 ps (fast model) and 450 to 682 ps (slow model)           final base
                                   over its load range
-power on the workload             156.4 mW at 0.70 V, about 223 mA (estimate)                         full pass 7
-static drop of the block          1.07% (7.5 mV) on VSS, 1.03% (7.2 mV) on VDD                        full pass 7
-controller's share of the drop    0.93% (6.5 mV), 2% less the block's worst rail                      full pass 7
-cells in the final database       66,952, of which 6.7% SLVT                                          full pass 7
-starting utilization              44.9% against the specification's 50%, a listed miss                full pass 7
-utilization of the final database 49.2%, not judged                                                   full pass 7
-scan chains                       15 core chains of 868 or 869 flops and a ring chain of 664, ordered full pass 7
+power on the workload             156.4 mW at 0.70 V, about 223 mA (estimate)                         final base
+static drop of the block          1.07% (7.5 mV) on VSS, 1.03% (7.2 mV) on VDD                        final base
+controller's share of the drop    0.93% (6.5 mV), 2% less the block's worst rail                      final base
+cells in the final database       66,952, of which 6.7% SLVT                                          final base
+starting utilization              44.9% against the specification's 50%, a listed miss                final base
+utilization of the final database 49.2%, not judged                                                   final base
+scan chains                       15 core chains of 868 or 869 flops and a ring chain of 664, ordered final base
                                   by clock leaf
-DRC sample                        87 of the die's 432 windows a draw, 54,578 markers not judged in 14 full pass 7
+DRC sample                        87 of the die's 432 windows a draw, 54,578 markers not judged in    final base
                                   rules that stock blocks also break
-RTL compare points not proved     13 of 43,341 (``u_repair.solution``), resting on 20,000 random      full pass 7
-                                  cycles
 ================================= =================================================================== ===========

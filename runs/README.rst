@@ -28,6 +28,7 @@ full pass 7 (ad815e5)   GDS, whole sign-off run     +50.9     0        +4.2     
 hold stage on pass 7    detailed route, stopped     n/a       n/a      +4.2        n/a        n/a     n/a          n/a     restitch_signoff
 hold, delay cells       detailed route, 36 left     +50.9     0        +3.8        n/a        36      n/a          n/a     hold_eco
 final base (96a505b)    GDS, whole sign-off run     +50.9     0        +6.7        0          0       19,327       66,952  final_signoff
+change-order ECO        GDS, whole sign-off run     +32.3     0        +6.8        n/a        0       19,358       67,187  eco_signoff
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -46,7 +47,8 @@ sign-off command's slack, the router's markers once it converged, and standard c
 left out) and macros. The hold stage's router was stopped at 30% of its first iteration with 802,702 markers
 counted, and its hold is the extracted figure it started from. The delay-cell hold stage gives its own
 script's slack with its own extraction, and the router's markers when it gave up. The final base is full
-pass 7 with the hold stage of threshold-voltage swaps, and gives the sign-off command's slack.
+pass 7 with the hold stage of threshold-voltage swaps, and the change-order ECO is the revision on it after
+its setup swaps; both give the sign-off command's slack.
 
 Report excerpts kept here: ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off

@@ -1,0 +1,138 @@
+================
+Change-order ECO
+================
+
+The change order adds the peeled-variable rule, selected by CTRL[4] (PEEL_FORCE). The base revision ships
+without it, and the second revision is the base's final routed database with the rule added as an ECO.
+The RTL, model, bench, cases and specification of the revision are ``eco/change_order.patch``, which
+``make eco-tree`` applies to a copy of the repository in ``build/eco/tree``. The revision's plan and
+interface (in that copy) give the rule, its timing and its review.
+
+How the ECO is made
+===================
+
+``make eco`` synthesizes the patched RTL with the flow's own settings, patches the base's final database
+with ``eco/apply_change.tcl``, and runs the flow's finish and GDS steps on the result as the flow variant
+``eco``. No tool computes a functional patch, so the script works in four steps.
+
+1. ``eco/logic_patch.py`` compares the base's final netlist with the revision's synthesized netlist.
+   Registers, macros and ports keep their names from one synthesis to the next, but gates and nets do
+   not, so both netlists are simulated on the same 2,560 random register, macro and port values, and nets
+   with equal values stand for each other. From each register or macro input whose function changed, it
+   follows the base's gates down while the revision has a gate of the same function, and changes the logic
+   at the lowest such point, with a multiplexer where the change depends on one new register and with a
+   copy of the revision's gates otherwise. The simulation only guides these choices.
+2. The new cells start at the centre of the placed cells that they connect to, and are legalized with
+   every cell of the base locked, so that only new cells move.
+3. Each new register joins the nearest leaf net of its own clock tree, and goes into the scan chain of its
+   clock next to a register of that leaf. The two stages of the synchronizer go in together and in order,
+   so a first stage never ends a chain.
+4. The nets whose pins changed lose their wires, and so do the signal nets of every cell within 1 um of a
+   new cell. Without that, the router met pins crowded by old wires and kept markers that it could not
+   clear (``runs/hold_eco.rst``). The router then routes those nets and keeps every other wire. Fill is
+   placed again, and wherever a base filler fits back in its old place it keeps its old name.
+
+The patch is larger than the plan's estimate of 90 to 125 logic cells. The base's write-data multiplexers
+were merged by synthesis into the bank logic, and their gates cannot be matched one by one with the
+revision's, so the patch multiplexes each of the 321 changed macro and register inputs at the lowest
+point that it can match, with strong select gates that each serve two multiplexers.
+
+What the ECO changed
+====================
+
+The script changed the base's final database as follows (``make eco-count``, ``eco/count_changes.py``,
+which fails above 400 and was seen to fail on a copy with 401 cells moved):
+
+================================== ========= ===================================================
+instances                          count     which
+================================== ========= ===================================================
+added                              240       237 gates (``eco_*``) and 3 registers
+moved                              0
+removed                            5         ``_062178_`` to ``_062182_``, gates that the patch no
+                                             longer needs
+counted against the limit of 400   245       added, moved and removed together
+resized (threshold voltage)        7         the setup repair below; same place, same footprint
+fill added and removed             643, 526  not counted (see below)
+nets routed again                  4,732     sign-off's ``frozen`` figure
+================================== ========= ===================================================
+
+Fill is counted apart. The new cells take the place of fill, and the gaps beside them are filled again:
+526 of the base's 137,726 fill cells were taken out, and 643 new ones went in. Counted as added instances,
+fill would take the ECO to 883 added, over the limit of 400, so the figure of 245 rests on reading the limit
+as one on logic instances. Sign-off's ``frozen`` check agrees on the logic (240 added, 5 removed, 0 moved,
+7 resized) and does not count fill.
+
+The three new registers joined existing leaf nets of the clock trees and existing chains of their own
+clock, so no clock buffer was added and the chain count stays 16:
+
+============================================ =================================== ======= ========
+register                                     leaf net                            chain   position
+============================================ =================================== ======= ========
+``u_peel_force_sync.stage[0]``               ``clknet_leaf_170_clk_regs``        12      268
+``u_peel_force_sync.stage[1]``               ``clknet_leaf_170_clk_regs``        12      269
+``u_ring.ctrl_peel_force``                   ``clknet_4_9__leaf_ring_clk_regs``  15      88
+============================================ =================================== ======= ========
+
+Chain 12 follows ``u_ctrl.u_config.serve_tag[0]`` (position 267) and grows to 871 flops, and chain 15
+follows ``u_ring.refused[3]`` (position 87) and grows to 665. The synchronizer's two stages sit together
+and in order.
+
+Routing and timing
+==================
+
+The router routed the 3,268 nets that lost their wires and kept every other one. Like the hold stage of the
+base, it stopped once on DRT-1231 at ``u_ingest.syndrome_mask[69]``'s scan enable pin, a net that the ECO
+did not touch; the script cleared that net's wires and ran the router again. The second run began with the
+1,326 markers that the first had counted before it stopped, and ended with exactly those 1,326 after 64
+iterations, all new violations cleared. We read these as markers left from the stopped run, which no later
+iteration matched to a shape; the sign-off routing check judges the layout itself (see the table below).
+
+With its own extraction the routed ECO had -32.6 ps of setup (TNS -1,509 ps) on the banks' write data,
+where the new multiplexers sit at the end of the peeling engine's and repair's paths. ``eco/setup_swaps.tcl``
+then moved the cells of each path under 10 ps to a faster threshold voltage, keeping 10 ps of hold through
+each swapped cell. The kit draws the flavours of a cell alike except for the implant layers, so no cell moved
+and no wire changed. Seven swaps on the two shared paths took setup to +32.3 ps and left hold at +7.9 ps,
+with the same extraction: the state registers of the peeling engine (``u_peel.state[3]``) and of repair
+(``u_repair.state[1]``) from LVT to SLVT, and five gates after them from RVT to LVT.
+
+The table compares the whole sign-off runs of the base and of the revision, with extracted parasitics
+(``runs/final_signoff.rst``, ``runs/eco_signoff.rst``).
+
+====== ====== ================== ==================
+mode   corner setup, base -> ECO hold, base -> ECO
+====== ====== ================== ==================
+func   SS     +50.9 -> +32.3 ps  +12.61 -> +12.51 ps
+func   TT     +228.0 -> +228.1   +12.23 -> +12.18
+func   FF     +315.5 -> +316.3   +6.65 -> +6.80
+shift  SS     +4,967 -> +4,967   +12.61 -> +12.51
+shift  TT     +5,128 -> +5,128   +12.23 -> +12.18
+shift  FF     +5,216 -> +5,216   +6.65 -> +6.80
+====== ====== ================== ==================
+
+The revision's worst setup path runs from the write crossbar's ``valid_q[1]`` into bank 0's
+``wdata_in[4]``, through the new multiplexers; its worst hold path is the base's, ``ring_in_data[12]``.
+
+Equivalence
+===========
+
+``eco/prove_eco.tcl`` (``make eco-prove``) builds the combinational miter of the ECO's final netlist and
+the revision's synthesized netlist, with registers cut and matched by name, and ABC proves it:
+
+.. code-block:: text
+
+   RESULT eco_equivalence: PASS, the netlists are equivalent
+
+Sign-off's ``rtl`` check holds the ECO's final netlist to the patched RTL and passes. Its ``equiv`` check
+holds it to the revision's synthesized netlist and proves the outputs, clocks, resets and the 1,947 macro
+inputs, but leaves the next states of the 32 ``u_repair.solution`` registers undecided. That logic is the
+GF(2) elimination, which the ECO did not touch and which synthesis built differently in the two netlists.
+The row stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make eco-prove``
+stands in for it.
+
+Scan and checks
+===============
+
+The scan shift simulation passes through all 16 chains of the ECO's final netlist with the chain order
+that the script wrote (``make eco-scan``). The crossing check finds the new crossing, the PEEL_FORCE bit
+into its synchronizer, and passes it as listed in ``signoff/colusa_bpd_eco.toml``. The revision's sign-off
+run is recorded in ``runs/eco_signoff.rst``.

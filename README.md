@@ -9,26 +9,27 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 ![Layout](runs/colusa_bpd.png)
 
-The picture is the final database of full pass 7 (`runs/restitch_signoff.rst`), built with the flow of commit ad815e5.
+The picture is the final base database (full pass 7 with the hold stage, `runs/final_signoff.rst`), built
+with the flow of commit 96a505b.
 
-**State.** The flow of commit ad815e5 (full pass 7) takes the full-size design from RTL to GDS, with the scan
-links stitched again by clock leaf after the tree and hold repaired in two steps; the detailed router reached no
-marker after 7 iterations. **The design is not signed off.** The whole `signoff run` on that layout passes every
-check but `goals`, whose two misses are listed in `signoff/pending`: hold at the fast corner is +4.2 ps against
-the 6 ps that flat timing in the controller needs, and the die is 41,024 um2 against the 36,900 um2 goal. Our own
-checks pass, with the starting utilization (44.9%) open for the same cause as the die area. The change order is
-ready as a patch (`eco/change_order.patch`) with its bench runs and review; its ECO on the routed base is not yet
-part of the flow.
+**State.** The flow of commit 96a505b takes the full-size design from RTL to GDS: full pass 7's routed layout
+(scan links restitched by clock leaf, the router at no marker after 7 iterations), then a hold stage that moves
+ten cells to a slower threshold voltage on the extracted layout, with no wire changed. **The design is not
+signed off.** The whole `signoff run` on the final base layout ends SIGNOFF OPEN: 28 checks pass, and `goals`
+is open on the die-area goal alone (41,024 um2 against 36,900 um2, listed in `signoff/pending` with the
+starting utilization of 44.9%). Hold at FF is +6.65 ps, over the 6 ps goal. The change-order revision is
+routed as an ECO on that layout, and its whole run (before its last fixes) failed on three checks, described
+below. No release is tagged.
 
 ## Targets and results
 
-Figures are from the layout of full pass 7 (flow of commit ad815e5), built with `make signoff`, and from the
-whole `signoff run` on it (`runs/restitch_signoff_report.txt`, `runs/signoff.csv`).
+Figures are from the final base layout (flow of commit 96a505b) and the whole `signoff run` on it
+(`runs/final_signoff.rst`, `runs/final_signoff_report.txt`, `runs/signoff.csv`), except where the table names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +50.9 ps, extracted, both modes | `signoff run` (slack) |
-| hold at FF | no violation; 6 ps kept for flat timing in the controller | +4.2 ps, extracted, both modes (`cl_wr_data[36]` to the check-list RAM): **6 ps goal missed, open** | `signoff run` (slack, goals) |
+| hold at FF | no violation; 6 ps kept for flat timing in the controller | +6.65 ps, extracted, both modes (`ring_in_data[12]` to `u_ring.in_data[12]`) | `signoff run` (slack, goals) |
 | min-sum iteration, full graph | at most 640 cycles | 592 on the workload graph; legal graphs that compile above 640 are a listed limitation | bench `+test=workload`, `model/selftest.py` |
 | peeling, per popped check | at most 8 cycles | 8 | bench `+test=workload` |
 | size | about 50,000 cells (estimate), ceiling 100,000 | 63,511 synthesized, 66,952 in the final database, LANES = 8 | `runs/unit_cells.rst` |
@@ -46,10 +47,32 @@ whole `signoff run` on it (`runs/restitch_signoff_report.txt`, `runs/signoff.csv
 | static IR drop | at most 2% per rail | 1.07% (7.5 mV), measured with ideal supplies at the M7 pins | `signoff run` (ir) |
 | pin access at macros and boundary | no violation | none | `scripts/pin_access.py` |
 | routing | no violation | router: 0 markers; sign-off: no rule violation, short or open | `signoff run` (routing) |
-| DRC, LVS | no violation | no judged deck marker in 248 of the die's 432 windows, judged over seven draws; 184 windows not yet judged (`runs/restitch_signoff.rst`, DRC windows); no short or open traced in the GDS | `signoff run` (drc, lvs) |
+| DRC | no violation | no judged marker in the 87 windows of the command's draw on this layout, nor in 161 more drawn on full pass 7; our stand-in on the other 184 found only `ACTIVE.LUP.1` markers, read as an effect of its clip (open, see below) | `signoff run` (drc), `scripts/drc_windows.py` |
+| LVS | no violation | no short or open traced in the GDS | `signoff run` (lvs) |
 | bench | every run passes | 12 of 12 on RTL, and on the synthesized and final netlists from four starts each | `signoff run` (bench, gatesim) |
 | mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff run` (mutants), `tb/README.rst` |
 | coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | `signoff run` (coverage) |
+
+## Change-order revision
+
+The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision: its RTL,
+model, bench and specification are `eco/change_order.patch`, and `make eco` applies it as an ECO script on the
+final base database (`doc/eco.rst`). Figures from its whole `signoff run` (`runs/eco_signoff.rst`,
+`runs/eco_signoff_report.txt`) and our own checks:
+
+| target | specification | measured | where |
+|---|---|---|---|
+| disturbance | at most 400 instances added or moved | 245 (240 added, 0 moved, 5 removed); fill apart: 643 added, 526 removed, which counted would exceed 400 | `eco/count_changes.py`, `signoff run` (frozen) |
+| frozen base | macros, pins, clock tree, placement | ports, pins, pin order, outline, clock tree and placement unchanged but for the listed new registers and removed gates | `signoff run` (frozen) |
+| new flops | on existing clock leaves and scan chains | 3, on existing leaf nets, in chains 12 and 15; no clock buffer added | `eco/apply_change.tcl` |
+| equivalence | proved equal to the patched RTL | our miter proof PASS; `rtl` passes; `equiv` leaves 32 `u_repair.solution` next states undecided (listed, `tool:`) | `make eco-prove`, `signoff run` |
+| setup, SS | 1.0 GHz | +32.3 ps after 7 threshold-voltage swaps (-32.6 ps as routed) | `signoff run` (slack) |
+| hold, FF | 6 ps goal | +6.80 ps | `signoff run` (slack, goals) |
+| bench | every run passes | 16 of 16 items, with `+test=peel_force` | `signoff run` (bench) |
+
+The run ended SIGNOFF FAIL on `frozen` (an exception for fill that matched nothing, now removed), `goals`
+(the die area, now listed for this configuration too) and `equiv` (listed, see above). A whole run with those
+corrections has not been made.
 
 ## What is closed and what is open
 
@@ -57,38 +80,36 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration
 the review table (`doc/design_review.rst`), the reference model, the whole RTL at full size, the twelve-run bench,
 coverage and mutants above their bars, both SDC modes, scan (swap after the floorplan, 16 chains stitched after
 global placement and again by clock leaf after the tree, port buffers), the clock trees with the SRAM clock pins
-on buffers fed from the register tree, and the flow to a routed and streamed layout that `make signoff` rebuilds.
-`make handoff` writes the hand-off views of the base (`build/flow/handoff`), one session for each corner's model.
+on buffers fed from the register tree, the flow to a routed and streamed layout that `make` rebuilds, and the
+6 ps hold margin, repaired on the extracted layout (`runs/hold_eco.rst`). `make handoff` writes both revisions'
+hand-off views (`build/flow/handoff/base` and `build/flow/handoff/eco`), one session for each corner's model.
 
 Open:
-- Hold margin (`signoff/pending`): +4.2 ps at FF against the 6 ps goal. The global-route estimate puts about 20 ps
-  more delay on clock and data paths than extraction; that cancels on register paths but costs port paths and a
-  few SRAM inputs up to 16 ps of the repair's 10 ps margin. The repair on the routed layout
-  (`flow/hold_eco.tcl`) placed its 11 cells, but its incremental routing took up every net and was stopped, so
-  the fix goes before detailed routing next.
 - Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height, and
   turned it has no legal pin access (five trials, `runs/first_full_pass.rst`).
+- The change-order revision: a whole run after the fixes above, its hand-off views (`make handoff-eco`) and
+  the integration figures of the revision have not been made. Fill is left out of the ECO's count of 400.
+- DRC: the command's `--seed` draws reach 248 of the 432 windows and no more. Its default draw was run on the
+  final layout, and the other 161 windows drawn on full pass 7, whose GDS differs from the final one in ten
+  cell references alone. Our own stand-in (`make check-drc-windows`) ran the platform's deck on the other 184
+  and fails: 73 `ACTIVE.LUP.1` markers in 37 edge windows, each covering its whole clip, which we read as the
+  30 um latch-up rule judged on a clip with 1 um of margin; with 31 um of margin 5 of them passed before the run
+  was stopped for time (`runs/final_signoff.rst`). The deck finds no M2 or M3 spacing error even where one is drawn, and the memories are
+  empty in the GDS, so shapes beside their pins go unchecked by the stand-in.
 - Setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the cause is not traced
   beyond the path itself (`runs/restitch_signoff.rst`).
-- DRC has judged 248 of the die's 432 windows on this layout, in the whole run and six further draws, with no
-  marker in a judged rule; each draw adds fewer new windows (5 in the last), and the other 184 are not judged.
-- The change order's ECO on the routed base, its sign-off configuration, the revision's hand-off views and the
-  release are not done. The ECO scripts in `eco/` (`apply_change.tcl`, `logic_patch.py`, `prove_eco.tcl`,
-  `count_changes.py`) and the `make eco` targets are unfinished: on a copy of the full pass 7 database the
-  patch was placed (240 cells added, 5 removed, none moved, fill left out of the count), its netlist was
-  proved equal to the revision's synthesized netlist by `eco/prove_eco.tcl`, and the scan shift passed on all
-  16 chains; but the router took up every net again, and stopped after 37 minutes with DRT-1231 (a pin of an
-  untouched flop without an access point), so no routed revision layout, routed slack or GDS exists yet. At
-  placement estimates the revision's setup margin is about 0 ps, on the banks' write data. The revision's RTL, model, bench, cases and specification are in `eco/change_order.patch`
-  (`make eco-tree` applies it to a copy); on the revision the bench passes 12 of 12 runs, including the new
-  `+test=peel_force`.
+- The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
+  kept 36 markers that it could not clear (`runs/hold_eco.rst`); the cause is not understood.
+- No release is tagged, and no rebuild from a clean checkout of a tag has been run.
+- The ECO's router stopped each time on DRT-1231 at one untouched scan-enable pin and carried the first
+  attempt's markers through its second one; sign-off's routing check finds the layout clean.
 
 What the passes rest on, in the sign-off command's own notes: the memories are black boxes taken as their LEF
 pins in DRC and LVS, with typical-only timing views (paths through them are estimates) and their stated power;
 ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted; the
-DRC deck runs on 87 of the die's 432 windows a draw, and markers in 14 rules that stock blocks also break are not
+DRC deck runs on 87 of the die's 432 windows a draw, and markers in the rules that stock blocks also break are not
 judged; the routing check holds the clock nets to the LEF's spacing, not to their double-spacing rule; rtl and
-equiv compare with `scan_en` = 0, and 13 of 43,341 rtl compare points rest on random cycles rather than a proof.
+equiv compare with `scan_en` = 0, and a few rtl compare points rest on random cycles rather than a proof.
 
 Also open: the first synthesis is 26% above the planned size; we keep eight lanes because the 640-cycle iteration
 needs them. The counter bypass is reached only by a check list that names one check twice, and its peeling half is
@@ -129,13 +150,17 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench, coverage, mutants, flow through placement, early sign-off, floorplan check |
+| `make ci` | the test command: model self-test, bench, the revision's lock, design and bench, coverage, mutants, flow through placement, early sign-off, floorplan check |
 | `make` | the flow to the final database and GDS (`build/flow`), each stage redone only when its inputs change |
 | `make grt` | the flow through global routing, where ideas are judged |
-| `make signoff` | the flow, then the whole `signoff run` and our own checks (`make checks`, `make check-scan`, `make check-layout`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, constraints and pin order in `build/flow/handoff` |
+| `make signoff` | both revisions to GDS, then the whole `signoff run` of each and our own checks (`signoff-base`: `make checks`, `make check-scan`, `make check-layout`; `signoff-eco`: `make eco-lock`, `make eco-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | for each revision: GDS, routed database, LEF, Liberty for each corner, netlist, SPEF, constraints and pin order in `build/flow/handoff/base` and `build/flow/handoff/eco` |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` alone |
 | `make checks-selftest`, `make check-scan-selftest` | the bad-input tests of our own checks |
 | `make drc-summary` | the router's markers by rule, layer and place |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make eco-tree` | a copy of the tracked files with `eco/change_order.patch` applied, in `build/eco/tree` |
+| `make eco` | the change-order revision: synthesis of the tree, the ECO on the base database, setup swaps, finish and GDS |
+| `make eco-count`, `make eco-prove`, `make eco-scan` | the ECO's disturbance count, equivalence proof and scan shift |
+| `make hold` | the hold stage on the routed base (threshold-voltage swaps) |
+| `make check-drc-windows` | the platform's DRC deck on the windows that the sign-off draws did not reach |
