@@ -225,7 +225,7 @@ eco-lock:
 	signoff run --out build/signoff/colusa_bpd_eco_lock signoff/colusa_bpd_eco.toml --only lock
 
 eco-bench: eco-tree
-	$(MAKE) --no-print-directory eco-signoff-run ECO_ONLY="--only design,bench"
+	$(MAKE) --no-print-directory eco-signoff-run ECO_ONLY="--only lock,design,bench"
 
 eco-signoff-run:
 	$(ECO_SIGNOFF)
@@ -275,7 +275,6 @@ include scripts/scan.mk
 ci:
 	$(PYTHON) model/selftest.py
 	$(MAKE) bench
-	$(MAKE) eco-lock
 	$(MAKE) eco-bench
 	$(MAKE) coverage
 	$(MAKE) mutants
