@@ -26,7 +26,10 @@ lock check is not applicable from the patched tree, which has no locked copy bes
 runs it from the project's root, where it passes.
 
 A whole run with the corrected exception and pending rows has not been made, so the revision's verdict
-under them is not shown. ``make eco-count`` (245 of 400, fill apart), ``make eco-prove`` (PASS) ran on the
-same layout; the scan shift of the ECO netlist (``make eco-scan``) did not run in this pass, because the
-step that was to run it started in the patched tree by mistake and was stopped (it had begun a synthesis
-of the revision into the base's results, which was then redone from the base's RTL).
+under them is not shown. On the same layout ``make eco-count`` gives 245 of 400 (fill apart),
+``make eco-prove`` PASS, and ``make eco-scan`` passes the shift through all 16 chains (13,692 flops, the
+longest 871, 1,758 shift cycles). The step of ``make signoff-eco`` that was to run those three started in
+the patched tree by mistake, since the sign-off line before it had changed directory, and began a
+synthesis of the revision into the base's results; it was stopped, the base's synthesis was redone from its
+own RTL, and the three checks were run by hand from the project's root. The Makefile now runs the tree's
+sign-off in a subshell.
