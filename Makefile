@@ -239,11 +239,19 @@ check-floorplan: place
 	  --config flow/config.mk --pins flow/pin_order.txt --pending signoff/pending
 
 # The whole sign-off runs of both revisions from their routed databases and GDS, then the project's own
-# checks. Every part runs, and the target fails if any of them failed.
+# checks. Both layouts are built first, one flow step at a time; the two sign-off runs then go side by
+# side on SIGNOFF_PAIR_JOBS threads each, which keeps them off the ECO's router (about 30 GB). Every part
+# runs, and the target fails if any of them failed.
+SIGNOFF_PAIR_JOBS ?= 7
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if $(MAKE) --no-print-directory eco; then \
+	  $(MAKE) --no-print-directory -j2 -k --output-sync=target SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	    signoff-base signoff-eco || status=1; \
+	else \
+	  status=1; \
+	  $(MAKE) --no-print-directory signoff-base || true; \
+	fi; \
 	exit $$status
 
 signoff-base: finish
@@ -254,12 +262,27 @@ signoff-base: finish
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	exit $$status
 
-# With --record the revision's figures land in the tree's copy of runs/signoff.csv, and are copied back here
+# The release bars (signoff run --release: nothing may be open) on both revisions' layouts as they stand,
+# side by side, each into a folder of its own. They build nothing.
+.PHONY: release-check release-check-base release-check-eco
+release-check:
+	@$(MAKE) --no-print-directory -j2 -k --output-sync=target SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	  release-check-base release-check-eco
+
+release-check-base:
+	signoff run -j $(SIGNOFF_JOBS) --release --out $(abspath build/signoff)/release_colusa_bpd signoff/colusa_bpd.toml
+
+release-check-eco:
+	(cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) --release --out $(abspath build/signoff)/release_colusa_bpd_eco \
+	  signoff/colusa_bpd_eco.toml)
+
+# With --record the revision's figures land in the tree's copy of runs/signoff.csv, and its rows replace the
+# revision's rows here (scripts/merge_figures.py), so that a base run recording at the same time keeps its own
 signoff-eco: eco
 	@status=0; \
 	$(MAKE) --no-print-directory eco-lock || status=1; \
 	$(ECO_SIGNOFF) || status=1; \
-	$(if $(findstring --record,$(SIGNOFF_FLAGS)),cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv;) \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),$(PYTHON) scripts/merge_figures.py $(ECO_TREE)/runs/signoff.csv runs/signoff.csv colusa_bpd_eco || status=1;) \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

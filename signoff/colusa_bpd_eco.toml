@@ -17,7 +17,7 @@ gds = "build/flow/results/asap7/colusa_bpd/eco/6_final.gds"
 start = "build/flow/results/asap7/colusa_bpd/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_peel_force_sync.stage*", "u_ring.ctrl_peel_force*", "_062178_", "_062179_", "_062180_", "_062181_",
-  "_062182_", "FILLER_*"]
+  "_062182_"]
 reason = "the three registers that the change order adds join existing clock leaves; the five gates that it no longer needs are removed (eco/apply_change.tcl, doc/eco.rst)"
 
 # The PEEL_FORCE bit of CTRL, from the ring domain into the core through bpd_sync_load, whose second stage

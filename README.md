@@ -153,7 +153,8 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 | `make ci` | the test command: model self-test, bench, the revision's lock, design and bench, coverage, mutants, flow through placement, early sign-off, floorplan check |
 | `make` | the flow to the final database and GDS (`build/flow`), each stage redone only when its inputs change |
 | `make grt` | the flow through global routing, where ideas are judged |
-| `make signoff` | both revisions to GDS, then the whole `signoff run` of each and our own checks (`signoff-base`: `make checks`, `make check-scan`, `make check-layout`; `signoff-eco`: `make eco-lock`, `make eco-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both revisions to GDS, then the whole `signoff run` of each and our own checks, the two revisions side by side on 7 threads each (`signoff-base`: `make checks`, `make check-scan`, `make check-layout`; `signoff-eco`: `make eco-lock`, `make eco-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` on both revisions' layouts as built (nothing may be open) |
 | `make handoff` | for each revision: GDS, routed database, LEF, Liberty for each corner, netlist, SPEF, constraints and pin order in `build/flow/handoff/base` and `build/flow/handoff/eco` |
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` alone |
 | `make checks-selftest`, `make check-scan-selftest` | the bad-input tests of our own checks |
