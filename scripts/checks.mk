@@ -12,7 +12,7 @@ CHECKS_DRC_JOBS ?= 2
 OPENROAD_PYTHON := openroad -python -exit -no_splash
 
 .PHONY: checks checks-selftest check-xcheck check-slvt check-utilization check-sram check-pin-access \
-  check-clock-report drc-summary check-drc-windows
+  check-clock-report drc-summary check-drc-windows check-drc-latchup
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -48,6 +48,10 @@ check-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --check $(CHECKS_DRC_GDS) --work $(CHECKS_BUILD)/drc_windows \
 	  --jobs $(CHECKS_DRC_JOBS) $(CHECKS_DRC_RUNS)
 
+# The deck's latch-up rule (ACTIVE.LUP.1) on the whole die at once, which a window clip cannot judge
+check-drc-latchup:
+	$(PYTHON_EXE) scripts/drc_latchup.py --gds $(CHECKS_DRC_GDS) --work $(CHECKS_BUILD)/drc_latchup --threads $(CHECKS_DRC_JOBS)
+
 check-clock-report:
 	@mkdir -p $(CHECKS_BUILD)
 	$(OPENROAD_PYTHON) scripts/clock_report.py -- --odb $(CHECKS_ODB) --sdc $(CHECKS_SDC) --log $(CHECKS_BUILD)/clock_report
@@ -62,4 +66,5 @@ checks-selftest:
 	tests/checks/clock_report/run.sh $(CHECKS_ODB) $(CHECKS_SDC) || status=1; \
 	tests/checks/drc_summary/run.sh $(CHECKS_ROUTED) $(CHECKS_DRC) || status=1; \
 	tests/checks/drc_windows/run.sh $(CHECKS_DRC_GDS) $(CHECKS_DRC_RUNS) || status=1; \
+	tests/checks/drc_latchup/run.sh || status=1; \
 	exit $$status
