@@ -134,5 +134,12 @@ Scan and checks
 
 The scan shift simulation passes through all 16 chains of the ECO's final netlist with the chain order
 that the script wrote (``make eco-scan``). The crossing check finds the new crossing, the PEEL_FORCE bit
-into its synchronizer, and passes it as listed in ``signoff/colusa_bpd_eco.toml``. The revision's sign-off
-run is recorded in ``runs/eco_signoff.rst``.
+into its synchronizer, and passes it as listed in ``signoff/colusa_bpd_eco.toml``.
+
+Sign-off
+========
+
+The revision's second whole ``signoff run`` (commit 3719a96, ``runs/eco_signoff.rst``) ends SIGNOFF OPEN:
+26 checks pass, ``frozen`` among them with 7 of 7 items, and two are open on rows of ``signoff/pending``,
+``goals`` on the base's die area and ``equiv`` on the 32 undecided next states above. Under the release bars
+(``make release-check``, ``runs/release_check.rst``) those two open items fail the run.

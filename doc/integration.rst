@@ -237,14 +237,23 @@ changed, its slack before and after, and the result of its sign-off run.
 Open items and what the passes rest on
 ======================================
 
-Two misses stand in ``signoff/pending``, and both come from the upright check-list RAM (see `Outline`_).
+Four misses stand in ``signoff/pending``. Three come from the upright check-list RAM (see `Outline`_), and
+one is the sign-off command's undecided equivalence of the change-order revision.
 
-================================= =================================================================
-key                               miss
-================================= =================================================================
-``colusa_bpd:goals:die_area_um2`` die of 41,024 um2 against the goal of 36,900 um2
-``utilization``                   starting utilization under the specification's 50% (figure below)
-================================= =================================================================
+===================================== =============================================================
+key                                   miss
+===================================== =============================================================
+``colusa_bpd:goals:die_area_um2``     die of 41,024 um2 against the goal of 36,900 um2
+``utilization``                       starting utilization under the specification's 50% (figure
+                                      below)
+``colusa_bpd_eco:goals:die_area_um2`` the same die in the change-order revision
+``colusa_bpd_eco:equiv:registers``    ``tool:`` 32 next states of ``u_repair.solution`` left
+                                      undecided against the revision's synthesized netlist; our miter
+                                      proof (``make eco-prove``) passes (``doc/eco.rst``)
+===================================== =============================================================
+
+Neither revision is signed off, and no release is tagged. Under the release bars both fail on these open
+items (``runs/release_check.rst``).
 
 The sign-off passes rest on the following, as the sign-off command notes them:
 
@@ -291,4 +300,32 @@ scan chains                       15 core chains of 868 or 869 flops and a ring 
                                   by clock leaf
 DRC sample                        87 of the die's 432 windows a draw, 54,578 markers not judged in    final base
                                   rules that stock blocks also break
+================================= =================================================================== ===========
+
+
+Figures of the change-order revision
+====================================
+
+The table holds the figures of the change-order revision's final layout (the ECO of ``doc/eco.rst`` on the
+final base), from its second whole ``signoff run`` (``runs/eco_signoff.rst``, commit 3719a96) and from the
+hand-off views that ``make handoff-eco`` wrote from it. Outline, pins, clocks, resets, port budgets and
+constraints are the base's.
+
+================================= =================================================================== ===========
+figure                            value                                                               run
+================================= =================================================================== ===========
+setup slack, SS, both modes       +32.3 ps (bank 0 write data through the new multiplexers)           ECO second
+hold slack, FF, both modes        +6.80 ps (``ring_in_data[12]`` to ``u_ring.in_data[12]``), against  ECO second
+                                  at least +6 ps required
+port skew, ``clk``                26.5 ps                                                             ECO second
+clock slew, typical corner        36.2 ps at most                                                     ECO second
+``cor_valid`` timing arcs         every delay and transition table of ``cor_valid`` within 0.4 ps of  ECO views
+                                  the base's, at both corners, at its smallest and largest entry
+power on the workload             156.4 mW at 0.70 V (estimate)                                       ECO second
+static drop of the block          1.07% (7.5 mV) on VSS, 1.03% (7.2 mV) on VDD                        ECO second
+controller's share of the drop    0.93% (6.5 mV), 2% less the block's worst rail                      ECO second
+cells in the final database       67,187                                                              ECO second
+scan chains                       the base's 16, with chain 12 at 871 flops and the ring chain at 665 ECO second
+DRC sample                        87 of the die's 432 windows, 54,561 markers not judged in rules     ECO second
+                                  that stock blocks also break
 ================================= =================================================================== ===========

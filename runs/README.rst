@@ -50,7 +50,7 @@ script's slack with its own extraction, and the router's markers when it gave up
 pass 7 with the hold stage of threshold-voltage swaps, and the change-order ECO is the revision on it after
 its setup swaps; both give the sign-off command's slack.
 
-Report excerpts kept here: ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
+Report excerpts kept here: ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
 command's output on full passes 4 and 6), ``restitch_signoff_report.txt`` (the same on full pass 7), ``signoff.csv``
 (its main figures on the final base, written by ``signoff run --record``) and ``colusa_bpd.png`` (the final

@@ -18,8 +18,10 @@ ten cells to a slower threshold voltage on the extracted layout, with no wire ch
 signed off.** The whole `signoff run` on the final base layout ends SIGNOFF OPEN: 28 checks pass, and `goals`
 is open on the die-area goal alone (41,024 um2 against 36,900 um2, listed in `signoff/pending` with the
 starting utilization of 44.9%). Hold at FF is +6.65 ps, over the 6 ps goal. The change-order revision is
-routed as an ECO on that layout, and its whole run (before its last fixes) failed on three checks, described
-below. No release is tagged.
+routed as an ECO on that layout, and its whole run (commit 3719a96) ends SIGNOFF OPEN: 26 checks pass, and
+`goals` (the same die area) and `equiv` (a `tool:` row, with our proof standing in) are open. Under the release
+bars (`make release-check`) both revisions FAIL, since nothing may be open there. **No release is tagged**, and
+no rebuild from a clean checkout has been run (see the open items).
 
 ## Targets and results
 
@@ -57,8 +59,8 @@ Figures are from the final base layout (flow of commit 96a505b) and the whole `s
 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision: its RTL,
 model, bench and specification are `eco/change_order.patch`, and `make eco` applies it as an ECO script on the
-final base database (`doc/eco.rst`). Figures from its whole `signoff run` (`runs/eco_signoff.rst`,
-`runs/eco_signoff_report.txt`) and our own checks:
+final base database (`doc/eco.rst`). Figures from its second whole `signoff run`, SIGNOFF OPEN (commit
+3719a96; `runs/eco_signoff.rst`, `runs/eco_signoff_report.txt`), and our own checks:
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -70,9 +72,10 @@ final base database (`doc/eco.rst`). Figures from its whole `signoff run` (`runs
 | hold, FF | 6 ps goal | +6.80 ps | `signoff run` (slack, goals) |
 | bench | every run passes | 16 of 16 items, with `+test=peel_force` | `signoff run` (bench) |
 
-The run ended SIGNOFF FAIL on `frozen` (an exception for fill that matched nothing, now removed), `goals`
-(the die area, now listed for this configuration too) and `equiv` (listed, see above). A whole run with those
-corrections has not been made.
+Open there: `goals` on the die area (`colusa_bpd_eco:goals:die_area_um2`) and `equiv` on the 32 undecided
+`u_repair.solution` next states (`colusa_bpd_eco:equiv:registers`, `tool:`). The first whole run had failed
+on `frozen` as well, through an exception for fill that matched nothing; that exception is gone. The revision's
+hand-off views were written by `make handoff-eco` from this layout.
 
 ## What is closed and what is open
 
@@ -87,8 +90,9 @@ hand-off views (`build/flow/handoff/base` and `build/flow/handoff/eco`), one ses
 Open:
 - Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height, and
   turned it has no legal pin access (five trials, `runs/first_full_pass.rst`).
-- The change-order revision: a whole run after the fixes above, its hand-off views (`make handoff-eco`) and
-  the integration figures of the revision have not been made. Fill is left out of the ECO's count of 400.
+- The change-order revision: `equiv` leaves 32 next states undecided (`tool:` row; `make eco-prove` stands
+  in). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states. Its DRC
+  was judged on the command's default draw only (87 windows).
 - DRC: the command's `--seed` draws reach 248 of the 432 windows and no more. Its default draw was run on the
   final layout, and the other 161 windows drawn on full pass 7, whose GDS differs from the final one in ten
   cell references alone. Our own stand-in (`make check-drc-windows`) ran the platform's deck on the other 184
@@ -100,7 +104,10 @@ Open:
   beyond the path itself (`runs/restitch_signoff.rst`).
 - The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
   kept 36 markers that it could not clear (`runs/hold_eco.rst`); the cause is not understood.
-- No release is tagged, and no rebuild from a clean checkout of a tag has been run.
+- Release 1.0 is not tagged, and no rebuild from a clean checkout with an empty build folder has been run.
+  The whole chain is about 5 hours on this machine (base flow 2 h 50 min with 2 h 8 min of detailed routing,
+  the ECO about 2 h with its router, then both sign-off runs side by side), which did not fit the time left.
+- Under the release bars (`make release-check`, `runs/release_check.rst`) both revisions fail on their open items.
 - The ECO's router stopped each time on DRT-1231 at one untouched scan-enable pin and carried the first
   attempt's markers through its second one; sign-off's routing check finds the layout clean.
 
