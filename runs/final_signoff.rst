@@ -74,7 +74,21 @@ own draws show as unjudged). Each ``ACTIVE.LUP.1`` marker covers its whole clip.
 substrate contact within 30 um of every device, and a clip with 1 um of margin holds none of the taps
 beyond it, so we read these markers as an effect of the clip. A second run on those 37 windows with 31 um
 of margin took about 20 minutes a window; of the five it finished, none had a judged marker, and it was
-stopped for time. The other 32 windows stay unjudged for that rule.
+stopped for time.
+
+``scripts/drc_latchup.py`` (``make check-drc-latchup``) then judged ``ACTIVE.LUP.1`` on the whole die at
+once, which a clip cannot do. It takes the rule's two lines and their layers from the deck when it runs,
+and first removes from the die every point within 30 um of a contact of each kind; no device reaches what is
+left (nothing is left), which implies that the deck's own form of the rule has no marker either. On the
+final base GDS (83 s) and on the change-order revision's GDS
+(86 s): CHECK PASS, 0 markers. Its test passes a device with a contact 10 um away and fails one with the
+contact 40 um away and one with none. The deck's own form, run first on the whole die, had not ended after
+40 minutes on one thread and was stopped.
+
+With that, every one of the 432 windows of the final base layout has been judged once: 248 by the
+command's draws (161 of them on full pass 7's GDS, which differs from the final one in ten cell references
+alone) and 184 by the stand-in, with the latch-up rule judged on the whole die. Apart from the clips' latch-up
+markers, which the whole-die run replaces, the stand-in found no judged marker.
 
 Probes of the stand-in also showed that the deck finds no M2 or M3 spacing error even where one is drawn,
 and that the memories are empty in the GDS, so shapes beside their pins go unchecked by the stand-in. The

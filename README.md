@@ -49,7 +49,7 @@ Figures are from the final base layout (flow of commit 96a505b) and the whole `s
 | static IR drop | at most 2% per rail | 1.07% (7.5 mV), measured with ideal supplies at the M7 pins | `signoff run` (ir) |
 | pin access at macros and boundary | no violation | none | `scripts/pin_access.py` |
 | routing | no violation | router: 0 markers; sign-off: no rule violation, short or open | `signoff run` (routing) |
-| DRC | no violation | no judged marker in the 87 windows of the command's draw on this layout, nor in 161 more drawn on full pass 7; our stand-in on the other 184 found only `ACTIVE.LUP.1` markers, read as an effect of its clip (open, see below) | `signoff run` (drc), `scripts/drc_windows.py` |
+| DRC | no violation | no judged marker in the 87 windows of the command's draw on this layout, nor in 161 more drawn on full pass 7; our stand-in found none in the other 184, with the latch-up rule judged on the whole die (see below) | `signoff run` (drc), `scripts/drc_windows.py`, `scripts/drc_latchup.py` |
 | LVS | no violation | no short or open traced in the GDS | `signoff run` (lvs) |
 | bench | every run passes | 12 of 12 on RTL, and on the synthesized and final netlists from four starts each | `signoff run` (bench, gatesim) |
 | mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff run` (mutants), `tb/README.rst` |
@@ -93,13 +93,14 @@ Open:
 - The change-order revision: `equiv` leaves 32 next states undecided (`tool:` row; `make eco-prove` stands
   in). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states. Its DRC
   was judged on the command's default draw only (87 windows).
-- DRC: the command's `--seed` draws reach 248 of the 432 windows and no more. Its default draw was run on the
-  final layout, and the other 161 windows drawn on full pass 7, whose GDS differs from the final one in ten
-  cell references alone. Our own stand-in (`make check-drc-windows`) ran the platform's deck on the other 184
-  and fails: 73 `ACTIVE.LUP.1` markers in 37 edge windows, each covering its whole clip, which we read as the
-  30 um latch-up rule judged on a clip with 1 um of margin; with 31 um of margin 5 of them passed before the run
-  was stopped for time (`runs/final_signoff.rst`). The deck finds no M2 or M3 spacing error even where one is drawn, and the memories are
-  empty in the GDS, so shapes beside their pins go unchecked by the stand-in.
+- DRC: the command's `--seed` draws reach 248 of the 432 windows and no more (161 of them drawn on full pass 7,
+  whose GDS differs from the final one in ten cell references). Our stand-in ran the platform's deck on the
+  other 184 (`make check-drc-windows`) and on the whole die for the latch-up rule, which a clip cannot judge
+  (`make check-drc-latchup`): no judged marker, so every window has been judged once, 184 of them by our
+  stand-in and not by the sign-off command (`runs/final_signoff.rst`). The deck finds no M2 or M3 spacing error
+  even where one is drawn, and the memories are empty in the GDS, so shapes beside their pins go unchecked by
+  the stand-in. The change-order revision's windows were judged by the command's default draw (87) and the
+  whole-die latch-up run only.
 - Setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the cause is not traced
   beyond the path itself (`runs/restitch_signoff.rst`).
 - The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
