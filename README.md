@@ -108,6 +108,8 @@ Open:
 - Release 1.0 is not tagged, and no rebuild from a clean checkout with an empty build folder has been run.
   The whole chain is about 5 hours on this machine (base flow 2 h 50 min with 2 h 8 min of detailed routing,
   the ECO about 2 h with its router, then both sign-off runs side by side), which did not fit the time left.
+  The procedure: from a clean checkout of the tag with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
+  and then `make release-check`.
 - Under the release bars (`make release-check`, `runs/release_check.rst`) both revisions fail on their open items.
 - The ECO's router stopped each time on DRT-1231 at one untouched scan-enable pin and carried the first
   attempt's markers through its second one; sign-off's routing check finds the layout clean.
