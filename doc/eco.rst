@@ -129,6 +129,13 @@ GF(2) elimination, which the ECO did not touch and which synthesis built differe
 The row stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make eco-prove``
 stands in for it.
 
+A longer time-out would not decide them. The command leaves its remaining cases as an AIG in its run
+folder (``equiv/abc.aig``: 14,819 inputs, 14,331 outputs, 1,632 AND nodes) with the ABC script it ran on
+them (``&st; &fraig -x -C 50000; &sat -a -z -C 50000``). That script, run alone on the AIG of the retry
+under signoff 1.6d without the command's time-out, ended after 36 min 30 s on one thread with the AIG
+unchanged: no output proved, no counterexample written. Raising the configuration's ``patience`` would
+therefore only make the run longer, and it was not raised.
+
 Scan and checks
 ===============
 
