@@ -29,6 +29,8 @@ hold stage on pass 7    detailed route, stopped     n/a       n/a      +4.2     
 hold, delay cells       detailed route, 36 left     +50.9     0        +3.8        n/a        36      n/a          n/a     hold_eco
 final base (96a505b)    GDS, whole sign-off run     +50.9     0        +6.7        0          0       19,327       66,952  final_signoff
 change-order ECO        GDS, whole sign-off run     +32.3     0        +6.8        n/a        0       19,358       67,187  eco_signoff
+release 1.0 base        clean rebuild, sign-off     +50.9     0        +6.7        0          0       19,327       66,952  release_1_0
+release 1.0 ECO         clean rebuild, sign-off     +32.3     0        +6.8        n/a        0       19,358       67,187  release_1_0
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -48,9 +50,10 @@ left out) and macros. The hold stage's router was stopped at 30% of its first it
 counted, and its hold is the extracted figure it started from. The delay-cell hold stage gives its own
 script's slack with its own extraction, and the router's markers when it gave up. The final base is full
 pass 7 with the hold stage of threshold-voltage swaps, and the change-order ECO is the revision on it after
-its setup swaps; both give the sign-off command's slack.
+its setup swaps; both give the sign-off command's slack. The two release 1.0 rows are both revisions rebuilt from a clean checkout of the tag
+(commit 22da0bb); their databases equal the final base's and the change-order ECO's byte for byte.
 
-Report excerpts kept here: ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
+Report excerpts kept here: ``release_1_0.rst`` and ``release_1_0_report.txt`` (the release rebuild, both verdicts and the release bars), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
 command's output on full passes 4 and 6), ``restitch_signoff_report.txt`` (the same on full pass 7), ``signoff.csv``
 (its main figures on the final base, written by ``signoff run --record``) and ``colusa_bpd.png`` (the final

@@ -1,0 +1,168 @@
+Release 1.0: rebuild from a clean checkout of the tag
+=====================================================
+
+Release 1.0 is the tag ``v1.0`` on commit 22da0bb. Both revisions were rebuilt from a fresh clone of the
+tag into a folder of its own, with an empty build folder (a plain folder of the checkout, not a link to
+earlier results), on the thread counts that the Makefile pins (8 for the flow, 14 for detailed routing,
+7 for each of the two sign-off runs).
+
+**Neither revision is signed off.** Both whole ``signoff run`` configurations end SIGNOFF OPEN, each on
+its listed misses only, and under the release bars (``signoff run --release``) both end SIGNOFF FAIL,
+since nothing may be open there.
+
+Steps and times
+---------------
+
+=========================================== ============== ================================================
+command, in the checkout                    time (UTC)     what ran
+=========================================== ============== ================================================
+``make finish`` and ``make eco-synth``,     15:57 to 18:31 the base flow from synthesis to GDS (detailed
+side by side                                               routing 2 h 1 min on 14 threads) and the
+                                                           revision's synthesis (2 min). Both are
+                                                           prerequisites of ``make signoff``, started
+                                                           first so that the revision's synthesis used
+                                                           the cores that the base flow left free
+``make signoff SIGNOFF_FLAGS=--record``     18:31 to 20:53 the base stages kept (keys unchanged); the ECO
+                                                           on the base database (its router stopped once
+                                                           on DRT-1231 and its retry routed in 1 h 15 min),
+                                                           setup swaps, finish and GDS by 20:13; then the
+                                                           two whole sign-off runs side by side (ended
+                                                           20:45 and 20:48) and our own checks
+``make release-check``                      20:53 to 21:27 ``signoff run --release`` on both layouts
+=========================================== ============== ================================================
+
+The whole chain took 4 h 56 min to the two verdicts. The selected log lines are in
+``runs/release_1_0_report.txt``.
+
+The rebuilt layouts are those of the earlier records: ``6_final.odb`` and ``6_final.v`` of both revisions
+are byte for byte those of the final base (``runs/final_signoff.rst``) and of the revision's second run
+(``runs/eco_signoff.rst``), and their ``6_final.gds`` files differ from those only in the date fields of
+the library and structure headers (compared with the dates set to zero). The recorded figures in
+``runs/signoff.csv`` came out unchanged.
+
+Verdicts
+--------
+
+The tables below are written by ``scripts/release_record.py`` from the four runs' ``report.json`` files:
+
+.. code-block:: text
+
+   scripts/release_record.py --run base=build/signoff/colusa_bpd \
+       --run "change order=build/signoff/colusa_bpd_eco" \
+       --run "base --release=build/signoff/release_colusa_bpd" \
+       --run "change order --release=build/signoff/release_colusa_bpd_eco"
+
+.. code-block:: text
+
+   ====================== ============== ========= ============ =============================== ==================================================
+   run                    configuration  --release verdict      checks                          items not passed
+   ====================== ============== ========= ============ =============================== ==================================================
+   base                   colusa_bpd     no        SIGNOFF OPEN 7 n/a, 1 open, 26 pass          goals:die_area_um2 (fail)
+   change order           colusa_bpd_eco no        SIGNOFF OPEN 6 n/a, 2 open, 26 pass          equiv:registers (error); goals:die_area_um2 (fail)
+   base --release         colusa_bpd     yes       SIGNOFF FAIL 1 fail, 6 n/a, 27 pass          goals:die_area_um2 (fail)
+   change order --release colusa_bpd_eco yes       SIGNOFF FAIL 1 error, 1 fail, 5 n/a, 27 pass equiv:registers (error); goals:die_area_um2 (fail)
+   ====================== ============== ========= ============ =============================== ==================================================
+
+   =========== ==== ============ ============== ======================
+   check       base change order base --release change order --release
+   =========== ==== ============ ============== ======================
+   lock        n/a  n/a          n/a            n/a
+   design      pass pass         pass           pass
+   bench       pass pass         pass           pass
+   coverage    pass pass         pass           pass
+   mutants     pass pass         pass           pass
+   gatesim     pass pass         pass           pass
+   size        pass pass         pass           pass
+   equiv       pass open         pass           error
+   rtl         pass pass         pass           pass
+   structure   pass pass         pass           pass
+   crossings   pass pass         pass           pass
+   frozen      n/a  pass         n/a            pass
+   placement   pass pass         pass           pass
+   macros      pass pass         pass           pass
+   grid        pass pass         pass           pass
+   routing     pass pass         pass           pass
+   antenna     n/a  n/a          n/a            n/a
+   power       pass pass         pass           pass
+   ir          pass pass         pass           pass
+   drc         pass pass         pass           pass
+   lvs         pass pass         pass           pass
+   corners     pass pass         pass           pass
+   parasitics  pass pass         pass           pass
+   slack       pass pass         pass           pass
+   clocks      pass pass         pass           pass
+   electrical  pass pass         pass           pass
+   sdc         pass pass         pass           pass
+   constrained pass pass         pass           pass
+   exceptions  pass pass         pass           pass
+   rebuilt     n/a  n/a          n/a            n/a
+   levels      n/a  n/a          n/a            n/a
+   goals       open open         fail           fail
+   faults      n/a  n/a          n/a            n/a
+   record      n/a  n/a          pass           pass
+   =========== ==== ============ ============== ======================
+
+   =========================== ======= ============ ============== ======================
+   figure                      base    change order base --release change order --release
+   =========================== ======= ============ ============== ======================
+   synthesized cells           63,511  63,799       63,511         63,799
+   placed instances            66,952  67,187       66,952         67,187
+   registers                   13,793  13,796       13,793         13,796
+   die area (um2)              41,024  41,024       41,024         41,024
+   utilization (%)             49.6    49.7         49.6           49.7
+   wire length (um)            495,398 497,982      495,398        497,982
+   router violations           0       0            0              0
+   DRC violations              0       0            0              0
+   setup slack, func, SS (ns)  +0.0509 +0.0323      +0.0509        +0.0323
+   setup slack, func, TT (ns)  +0.2280 +0.2281      +0.2280        +0.2281
+   setup slack, func, FF (ns)  +0.3155 +0.3163      +0.3155        +0.3163
+   hold slack, func, SS (ns)   +0.0126 +0.0125      +0.0126        +0.0125
+   hold slack, func, TT (ns)   +0.0122 +0.0122      +0.0122        +0.0122
+   hold slack, func, FF (ns)   +0.0067 +0.0068      +0.0067        +0.0068
+   setup slack, shift, SS (ns) +4.9670 +4.9669      +4.9670        +4.9669
+   hold slack, shift, FF (ns)  +0.0067 +0.0068      +0.0067        +0.0068
+   power on the workload (mW)  156.4   156.4        156.4          156.4
+   leakage (mW)                2.95    2.95         2.95           2.95
+   static IR drop (%)          1.07    1.07         1.07           1.07
+   line coverage (%)           99.2    99.2         99.2           99.2
+   mutants killed (%)          93.3    93.3         93.3           93.3
+   =========================== ======= ============ ============== ======================
+
+What the runs say
+-----------------
+
+- Base, whole run: SIGNOFF OPEN, 26 checks pass; ``goals`` is open on the die-area goal alone
+  (``colusa_bpd:goals:die_area_um2``, 41,024 um2 against 36,900 um2). Setup +50.9 ps at SS and hold
+  +6.65 ps at FF in both modes, as in ``runs/final_signoff.rst``.
+- Change order, whole run: SIGNOFF OPEN, 26 checks pass, ``frozen`` among them (no change outside the
+  listed exceptions); open are ``goals`` on the same die area (``colusa_bpd_eco:goals:die_area_um2``) and
+  ``equiv`` on the 32 ``u_repair.solution`` next states that the command leaves undecided (914 s;
+  ``colusa_bpd_eco:equiv:registers``, a ``tool:`` row). This run was the row's retry under signoff 1.6d,
+  with the same result; ``doc/eco.rst`` gives why a longer time-out would not decide it.
+- Under the release bars: base SIGNOFF FAIL, 27 passed, failed ``goals`` (the die area); change order
+  SIGNOFF FAIL, 27 passed, failed ``equiv`` and ``goals`` (the same two items). ``record`` passes in both,
+  comparing the figures with ``runs/signoff.csv``. Every other check gave the result of the whole runs.
+- ``lock`` is not applicable in either run: the checkout has no locked copy beside it, so the command
+  compared nothing. In the project's working folder, whose ``signoff/`` files and locked limits are those of
+  the tag, ``signoff run ... --only lock`` passes for both configurations (2 of 2 items for the base, 1 of 1
+  for the revision). ``record`` is not applicable with ``--record``, which writes the figures.
+
+Our own checks in the same run: ``check-layout`` 6 items pass and utilization is open (listed);
+``make checks``: xcheck, slvt_share (6.7%), sram_count (22), pin_access (0) and clock_report (59.3 ps)
+pass, and the utilization check fails on the listed starting utilization of 44.9%; ``check-scan`` passes
+through 16 chains of the base (13,689 flops); ``eco-count`` passes at 245 of 400 (240 added, 0 moved, 5
+removed, fill not counted), ``eco-prove`` passes (``RESULT eco_equivalence: PASS``), and ``eco-scan``
+passes through 16 chains of the revision (13,692 flops).
+
+``make signoff`` ended with make's exit status 2, for two failures: the utilization check above, a listed
+miss, and ``make eco-lock``, whose run judges only the lock check and so fails where that check has
+nothing to compare (SIGNOFF FAIL, "a run that judges nothing fails"). Both are listed; neither is a
+check that the rebuilt layouts failed.
+
+``make release-check`` ended with make's exit status 2, since both runs failed under the bars.
+
+Found in this run, and left as they are in the tag:
+
+- ``make eco-lock`` fails in any checkout that has no locked copy beside it, as above.
+- ``make -O`` does not group the output of recipe lines that call make again, so the two sign-off runs'
+  lines interleave in the log of ``make signoff``; each run's ``report.json`` is whole.

@@ -9,24 +9,25 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 ![Layout](runs/colusa_bpd.png)
 
-The picture is the final base database (full pass 7 with the hold stage, `runs/final_signoff.rst`), built
-with the flow of commit 96a505b.
+The picture is the final base database (full pass 7 with the hold stage, `runs/final_signoff.rst`); release
+1.0 rebuilt the same database byte for byte.
 
-**State.** The flow of commit 96a505b takes the full-size design from RTL to GDS: full pass 7's routed layout
-(scan links restitched by clock leaf, the router at no marker after 7 iterations), then a hold stage that moves
-ten cells to a slower threshold voltage on the extracted layout, with no wire changed. **The design is not
-signed off.** The whole `signoff run` on the final base layout ends SIGNOFF OPEN: 28 checks pass, and `goals`
-is open on the die-area goal alone (41,024 um2 against 36,900 um2, listed in `signoff/pending` with the
-starting utilization of 44.9%). Hold at FF is +6.65 ps, over the 6 ps goal. The change-order revision is
-routed as an ECO on that layout, and its whole run (commit 3719a96) ends SIGNOFF OPEN: 26 checks pass, and
-`goals` (the same die area) and `equiv` (a `tool:` row, with our proof standing in) are open. Under the release
-bars (`make release-check`) both revisions FAIL, since nothing may be open there. **No release is tagged**, and
-no rebuild from a clean checkout has been run (see the open items).
+**State: release 1.0 (tag `v1.0`, commit 22da0bb). The design is not signed off.** From a clean checkout of
+the tag with an empty build folder, `make signoff` rebuilt both revisions to GDS in 4 h 56 min and ran both
+whole sign-off runs and our own checks (`runs/release_1_0.rst`, `runs/release_1_0_report.txt`). The rebuilt
+databases and netlists equal the earlier ones byte for byte, and the GDS files differ only in their date
+fields. Both whole runs end SIGNOFF OPEN with 26 checks passed, on listed misses only: the base on `goals`
+(die area 41,024 um2 against the 36,900 um2 goal); the change-order revision on the same `goals` item and on
+`equiv`, where the command leaves 32 `u_repair.solution` next states undecided (a `tool:` row, with our
+miter proof standing in). Under the release bars (`signoff run --release`, nothing may be open) both
+revisions end SIGNOFF FAIL on those same items. The base layout comes from the flow of commit 96a505b; the
+tag changes no flow input after it.
 
 ## Targets and results
 
-Figures are from the final base layout (flow of commit 96a505b) and the whole `signoff run` on it
-(`runs/final_signoff.rst`, `runs/final_signoff_report.txt`, `runs/signoff.csv`), except where the table names another run.
+Figures are from release 1.0's rebuild (commit 22da0bb, `runs/release_1_0.rst`), whose whole `signoff run`
+gave the same figures as the run on the working build (`runs/final_signoff.rst`, `runs/final_signoff_report.txt`,
+`runs/signoff.csv`), except where the table names another run.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -59,8 +60,9 @@ Figures are from the final base layout (flow of commit 96a505b) and the whole `s
 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision: its RTL,
 model, bench and specification are `eco/change_order.patch`, and `make eco` applies it as an ECO script on the
-final base database (`doc/eco.rst`). Figures from its second whole `signoff run`, SIGNOFF OPEN (commit
-3719a96; `runs/eco_signoff.rst`, `runs/eco_signoff_report.txt`), and our own checks:
+final base database (`doc/eco.rst`). Figures from release 1.0's rebuild, SIGNOFF OPEN (commit 22da0bb,
+`runs/release_1_0.rst`), which equal those of the revision's second whole `signoff run` on the working build
+(commit 3719a96; `runs/eco_signoff.rst`, `runs/eco_signoff_report.txt`), and our own checks:
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -91,7 +93,8 @@ Open:
 - Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height, and
   turned it has no legal pin access (five trials, `runs/first_full_pass.rst`).
 - The change-order revision: `equiv` leaves 32 next states undecided (`tool:` row; `make eco-prove` stands
-  in). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states. Its DRC
+  in). Retried in the release rebuild with the same result; the command's own ABC script, run on its
+  remaining cases without a time-out, proves none of them in 36 minutes (`doc/eco.rst`). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states. Its DRC
   was judged on the command's default draw only (87 windows).
 - DRC: the command's `--seed` draws reach 248 of the 432 windows and no more (161 of them drawn on full pass 7,
   whose GDS differs from the final one in ten cell references). Our stand-in ran the platform's deck on the
@@ -105,12 +108,12 @@ Open:
   beyond the path itself (`runs/restitch_signoff.rst`).
 - The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
   kept 36 markers that it could not clear (`runs/hold_eco.rst`); the cause is not understood.
-- Release 1.0 is not tagged, and no rebuild from a clean checkout with an empty build folder has been run.
-  The whole chain is about 5 hours on this machine (base flow 2 h 50 min with 2 h 8 min of detailed routing,
-  the ECO about 2 h with its router, then both sign-off runs side by side), which did not fit the time left.
-  The procedure: from a clean checkout of the tag with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
-  and then `make release-check`.
-- Under the release bars (`make release-check`, `runs/release_check.rst`) both revisions fail on their open items.
+- Release 1.0 (`v1.0`) is rebuilt from a clean checkout, and both revisions end SIGNOFF OPEN on the listed
+  misses above and SIGNOFF FAIL under the release bars (`runs/release_1_0.rst`); the design is not signed off.
+  In that rebuild `make signoff` exits with status 2: the utilization check fails on its listed miss, and
+  `make eco-lock` fails in a checkout that has no locked copy beside it, since its run then judges nothing
+  (the whole runs' `lock` is not applicable there; in the working folder it passes for both configurations).
+  The two sign-off runs' lines interleave in that log (`make -O` does not group recipes that call make).
 - The ECO's router stopped each time on DRT-1231 at one untouched scan-enable pin and carried the first
   attempt's markers through its second one; sign-off's routing check finds the layout clean.
 
