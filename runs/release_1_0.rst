@@ -128,6 +128,15 @@ The tables below are written by ``scripts/release_record.py`` from the four runs
    mutants killed (%)          93.3    93.3         93.3           93.3
    =========================== ======= ============ ============== ======================
 
+Hand-off views
+--------------
+
+After the release bars, ``make handoff`` in the same checkout (21:39 to 21:42, no flow stage redone) wrote
+both revisions' views into ``build/flow/handoff/base`` and ``build/flow/handoff/eco``. Each file equals the
+one written earlier from the working build, byte for byte: database, netlist, LEF, the slow and fast
+Liberty models, the three SDC files and the pin order. The two SPEF files differ only in their ``*DATE``
+line, and the GDS files are the flow's, compared above with their dates set to zero.
+
 What the runs say
 -----------------
 
