@@ -151,5 +151,5 @@ The revision's second whole ``signoff run`` (commit 3719a96, ``runs/eco_signoff.
 ``goals`` on the base's die area and ``equiv`` on the 32 undecided next states above. Under the release bars
 (``make release-check``, ``runs/release_check.rst``) those two open items fail the run.
 
-Release 1.0's rebuild from a clean checkout of the tag (commit 22da0bb, ``runs/release_1_0.rst``) produced
+Release 1.0's rebuild from a clean checkout of commit 22da0bb (``runs/release_1_0.rst``) produced
 the same final database and netlist byte for byte, and its whole run ended SIGNOFF OPEN on the same two items.

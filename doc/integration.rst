@@ -37,10 +37,11 @@ across the block on M8 and M9 only.
 The outline misses the die-area goal of the limits (36,900 um2, which is 50% starting utilization of the
 synthesized cells and macros at 1.4:1). The check-list RAM (``fakeram7_2048x39``, 20.33 x 166.6 um)
 stands upright along the east edge and sets the core height at 166.6 um, and a 1.4:1 core of that height
-needs about 40,900 um2 of die. On its side the RAM would allow a lower core, but then its first read-data
-pin lies 24 nm from the end of a 96 nm M4 supply strip, and the router found no legal access to it in five
-trials (``runs/first_full_pass.rst``). For the same reason the starting utilization stays under the 50%
-that the outline was to be sized for. Both misses stand in ``signoff/pending``.
+needs about 40,900 um2 of die. On its side the RAM would allow a lower core, but then 35 of its signal pins
+(``wd_in[0]``, ``addr_in[0]``, ``addr_in[8]`` and ``ce_in`` among them) have no legal access, because each
+lies 24 nm from the end of a 96 nm M4 supply strip, so no choice of connected bits lets it turn. For the
+same reason the starting utilization stays under the 50% that the outline was to be sized for. Both misses
+stand in ``signoff/pending``.
 
 
 Pins
@@ -252,8 +253,8 @@ key                                   miss
                                       proof (``make eco-prove``) passes (``doc/eco.rst``)
 ===================================== =============================================================
 
-Neither revision is signed off, and no release is tagged. Under the release bars both fail on these open
-items (``runs/release_check.rst``).
+Neither revision is signed off. Releases are named by commit, and release 1.0 is commit 22da0bb. Under the
+release bars both revisions fail on these open items (``runs/release_check.rst``, ``runs/release_1_0.rst``).
 
 The sign-off passes rest on the following, as the sign-off command notes them:
 

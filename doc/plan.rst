@@ -442,9 +442,12 @@ Placement
 The placement follows the data flow, from the north pins down the spine to the banks and out to the lanes.
 Every memory stands upright, with its pins on its east or west edge on M4 tracks. We first laid the
 check-list RAM and the counter regfile on their sides, to keep the south band short. The router's pin
-access then found no way into the first read-data pin of either (DRT-0073): turned by 90 degrees, that pin
-lies 24 nm from the end of the memory's 96 nm wide VSS strip on M4, and the M4 pad of any via to M5 breaks
-the 72 nm spacing to wide metal (``runs/first_full_pass.rst``).
+access then stopped with one DRT-0073 for each of them, at its first read-data pin. That error ends pin
+access, so those trials could not show whether the other pins had access (``runs/first_full_pass.rst``).
+The cause shows in the check-list RAM's LEF. Of its 92 signal pins, 35 (among them ``wd_in[0]``, ``addr_in[0]``,
+``addr_in[8]`` and ``ce_in``) lie 24 nm from the end of a 96 nm wide supply strip on M4. Turned by 90
+degrees, such a pin can only be reached by a via to M5, and the M4 pad of that via breaks the 72 nm spacing
+to wide metal. No choice of connected bits avoids all 35, so the RAM cannot turn.
 
 - ``fakeram7_2048x39`` stands along the east edge with its pins facing west. Read data occupies the lower
   70 um of its pin wall, write data the middle and the address the top. A 10 um channel separates it from

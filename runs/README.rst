@@ -50,8 +50,8 @@ left out) and macros. The hold stage's router was stopped at 30% of its first it
 counted, and its hold is the extracted figure it started from. The delay-cell hold stage gives its own
 script's slack with its own extraction, and the router's markers when it gave up. The final base is full
 pass 7 with the hold stage of threshold-voltage swaps, and the change-order ECO is the revision on it after
-its setup swaps; both give the sign-off command's slack. The two release 1.0 rows are both revisions rebuilt from a clean checkout of the tag
-(commit 22da0bb); their databases equal the final base's and the change-order ECO's byte for byte.
+its setup swaps; both give the sign-off command's slack. The two release 1.0 rows are both revisions rebuilt from a clean checkout of commit
+22da0bb; their databases equal the final base's and the change-order ECO's byte for byte.
 
 Report excerpts kept here: ``release_1_0.rst`` and ``release_1_0_report.txt`` (the release rebuild, both verdicts and the release bars), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off

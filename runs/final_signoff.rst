@@ -66,7 +66,11 @@ marker. Its six further draws (``--seed 1`` to ``6``) were made on full pass 7, 
 one in the ten swapped cell references alone; the windows that hold those cells were not judged again.
 Together the draws reach 248 of the 432 windows and no more.
 
-``scripts/drc_windows.py --check`` (``make check-drc-windows``) ran the platform's KLayout deck on the other
+Note that the two scripts below, a window script and a latch-up script of ours, ran the platform's deck
+outside the sign-off command. They were removed from the project, and their results are no sign-off claim.
+On the final base GDS the sign-off command judged only the 87 windows of its default draw.
+
+The window script ran the platform's KLayout deck on the other
 184 windows of the final GDS, each clipped with 1 um of margin, two at a time (about 70 minutes). It fails:
 73 markers of ``ACTIVE.LUP.1`` in 37 windows along the die's edges and beside memories, and no marker in
 any other rule that the command judges (the rest, 62,284 markers in 14 rules, are rules that the command's
@@ -76,7 +80,7 @@ beyond it, so we read these markers as an effect of the clip. A second run on th
 of margin took about 20 minutes a window; of the five it finished, none had a judged marker, and it was
 stopped for time.
 
-``scripts/drc_latchup.py`` (``make check-drc-latchup``) then judged ``ACTIVE.LUP.1`` on the whole die at
+The latch-up script then judged ``ACTIVE.LUP.1`` on the whole die at
 once, which a clip cannot do. It takes the rule's two lines and their layers from the deck when it runs,
 and first removes from the die every point within 30 um of a contact of each kind; no device reaches what is
 left (nothing is left), which implies that the deck's own form of the rule has no marker either. On the

@@ -88,6 +88,11 @@ via in pin allowed on M4 and M5                 DRT-0073 on both pins
 both memories upright                           no DRT-0073 on any memory pin
 =============================================== =====================================
 
+Note that DRT-0073 ends pin access, so each trial reported one pin per memory and could not show whether
+the other pins had access. The failing pin is not the only one. In the check-list RAM's LEF, 35 of the 92
+signal pins (among them ``wd_in[0]``, ``addr_in[0]``, ``addr_in[8]`` and ``ce_in``) lie 24 nm from the end
+of a 96 nm supply strip on M4, so no choice of connected bits lets that RAM turn.
+
 The fix is in the floorplan: every memory stands upright. The check-list RAM stands along the east edge
 and sets the core height (166.65 um with room for track snapping), the counter regfile stands in the
 south band under lane 4's message RAM, and the rest is laid out symmetrically about the spine west of the

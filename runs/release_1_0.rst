@@ -1,8 +1,8 @@
-Release 1.0: rebuild from a clean checkout of the tag
-=====================================================
+Release 1.0: rebuild from a clean checkout of commit 22da0bb
+============================================================
 
-Release 1.0 is the tag ``v1.0`` on commit 22da0bb. Both revisions were rebuilt from a fresh clone of the
-tag into a folder of its own, with an empty build folder (a plain folder of the checkout, not a link to
+Release 1.0 is commit 22da0bb. Both revisions were rebuilt from a fresh clone of that commit into a folder
+of its own, with an empty build folder (a plain folder of the checkout, not a link to
 earlier results), on the thread counts that the Makefile pins (8 for the flow, 14 for detailed routing,
 7 for each of the two sign-off runs).
 
@@ -153,7 +153,7 @@ What the runs say
   comparing the figures with ``runs/signoff.csv``. Every other check gave the result of the whole runs.
 - ``lock`` is not applicable in either run: the checkout has no locked copy beside it, so the command
   compared nothing. In the project's working folder, whose ``signoff/`` files and locked limits are those of
-  the tag, ``signoff run ... --only lock`` passes for both configurations (2 of 2 items for the base, 1 of 1
+  commit 22da0bb, ``signoff run ... --only lock`` passes for both configurations (2 of 2 items for the base, 1 of 1
   for the revision). ``record`` is not applicable with ``--record``, which writes the figures.
 
 Our own checks in the same run: ``check-layout`` 6 items pass and utilization is open (listed);
@@ -170,7 +170,7 @@ check that the rebuilt layouts failed.
 
 ``make release-check`` ended with make's exit status 2, since both runs failed under the bars.
 
-Found in this run, and left as they are in the tag:
+Found in this run, and left as they are in commit 22da0bb:
 
 - ``make eco-lock`` fails in any checkout that has no locked copy beside it, as above.
 - ``make -O`` does not group the output of recipe lines that call make again, so the two sign-off runs'

@@ -4,7 +4,7 @@ The release bars on both revisions
 ``make release-check`` ran ``signoff run --release`` on both revisions' final layouts as they stand in the
 build folder, each into a folder of its own: the base from the project's root (commit 3719a96) and the
 change-order revision from the patched tree. Nothing was rebuilt for it, and it is not the rebuild of a
-tagged release from a clean checkout, which has not been run.
+release from a clean checkout of its commit, which had not been run then.
 
 Under the release bars nothing may be open, so every row of ``signoff/pending`` becomes a failure:
 

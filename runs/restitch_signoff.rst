@@ -164,7 +164,7 @@ DRC windows
 
 The drc check runs the deck on 87 of the die's 432 windows of 10 um, drawn anew for each ``--seed``. We ran
 it on the final layout with further seeds, each with its own ``--out``, and counted the windows judged with
-``scripts/drc_windows.py``, which places each window by the shapes in the file that the check leaves for it:
+a window script (since removed), which placed each window by the shapes in the file that the check left:
 
 ====================== ============ ============== ================ ==============================
 run                    windows      not judged     judged so far    markers in judged rules

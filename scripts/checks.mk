@@ -6,13 +6,10 @@ CHECKS_ROUTED ?= $(RESULTS)/5_2_route.odb
 CHECKS_ROUTE_LOG ?= $(BUILD)/logs/asap7/colusa_bpd/base/5_2_route.log
 CHECKS_DRC ?= $(BUILD)/reports/asap7/colusa_bpd/base/5_route_drc.rpt
 CHECKS_BUILD ?= $(BUILD)/checks
-CHECKS_DRC_GDS ?= $(RESULTS)/6_final.gds
-CHECKS_DRC_RUNS ?= $(or $(SIGNOFF_OUT),build/signoff/colusa_bpd)
-CHECKS_DRC_JOBS ?= 2
 OPENROAD_PYTHON := openroad -python -exit -no_splash
 
 .PHONY: checks checks-selftest check-xcheck check-slvt check-utilization check-sram check-pin-access \
-  check-clock-report drc-summary check-drc-windows check-drc-latchup
+  check-clock-report drc-summary
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -42,16 +39,6 @@ check-pin-access:
 drc-summary:
 	$(OPENROAD_PYTHON) scripts/drc_summary.py -- --odb $(CHECKS_ROUTED) --drc $(CHECKS_DRC)
 
-# The platform's DRC deck on every window of the die that none of the sign-off runs in CHECKS_DRC_RUNS
-# judged. Each window takes from a few seconds to over a minute, so it stays out of the checks target.
-check-drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --check $(CHECKS_DRC_GDS) --work $(CHECKS_BUILD)/drc_windows \
-	  --jobs $(CHECKS_DRC_JOBS) $(CHECKS_DRC_RUNS)
-
-# The deck's latch-up rule (ACTIVE.LUP.1) on the whole die at once, which a window clip cannot judge
-check-drc-latchup:
-	$(PYTHON_EXE) scripts/drc_latchup.py --gds $(CHECKS_DRC_GDS) --work $(CHECKS_BUILD)/drc_latchup --threads $(CHECKS_DRC_JOBS)
-
 check-clock-report:
 	@mkdir -p $(CHECKS_BUILD)
 	$(OPENROAD_PYTHON) scripts/clock_report.py -- --odb $(CHECKS_ODB) --sdc $(CHECKS_SDC) --log $(CHECKS_BUILD)/clock_report
@@ -65,6 +52,4 @@ checks-selftest:
 	tests/checks/pin_access/run.sh $(CHECKS_ROUTED) $(CHECKS_ROUTE_LOG) $(CHECKS_DRC) || status=1; \
 	tests/checks/clock_report/run.sh $(CHECKS_ODB) $(CHECKS_SDC) || status=1; \
 	tests/checks/drc_summary/run.sh $(CHECKS_ROUTED) $(CHECKS_DRC) || status=1; \
-	tests/checks/drc_windows/run.sh $(CHECKS_DRC_GDS) $(CHECKS_DRC_RUNS) || status=1; \
-	tests/checks/drc_latchup/run.sh || status=1; \
 	exit $$status

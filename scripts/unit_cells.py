@@ -39,20 +39,10 @@ def physical_only(master):
     return master.getName().startswith(("FILLER", "TAPCELL", "DECAP"))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--out")
-    args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
-
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
-    block = db.getChip().getBlock()
-
+def cell_units(block):
+    """Unit of every standard cell, by name, or for added cells by the unit of what they drive."""
     cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and not physical_only(inst.getMaster())]
-
-    # Units of added cells, from what they drive
     units = {}
     for inst in cells:
         units[inst.getName()] = unit_of_name(inst.getName())
@@ -77,6 +67,43 @@ def main():
                     break
         if not changed:
             break
+    return cells, units
+
+
+def hold_cell_memory(inst):
+    """The memory kind whose input a hold cell drives, through other hold cells, or None."""
+    pending = [inst]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        output = current.findITerm("Y")
+        if output is None or output.getNet() is None:
+            continue
+        for load in output.getNet().getITerms():
+            if load.isOutputSignal():
+                continue
+            other = load.getInst()
+            if other.getMaster().isBlock():
+                return other.getMaster().getName()
+            if other.getName().startswith("hold"):
+                pending.append(other)
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--out")
+    args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+
+    cells, units = cell_units(block)
 
     by_unit = collections.Counter(units[inst.getName()] or "ports and clock roots" for inst in cells)
 
@@ -87,26 +114,7 @@ def main():
         if not inst.getName().startswith("hold"):
             continue
         hold_total += 1
-        pending = [inst]
-        seen = set()
-        memory = None
-        while pending and memory is None:
-            current = pending.pop()
-            if current.getName() in seen:
-                continue
-            seen.add(current.getName())
-            output = current.findITerm("Y")
-            if output is None or output.getNet() is None:
-                continue
-            for load in output.getNet().getITerms():
-                if load.isOutputSignal():
-                    continue
-                other = load.getInst()
-                if other.getMaster().isBlock():
-                    memory = other.getMaster().getName()
-                    break
-                if other.getName().startswith("hold"):
-                    pending.append(other)
+        memory = hold_cell_memory(inst)
         if memory is not None:
             hold_at_sram[memory] += 1
 
@@ -137,4 +145,5 @@ def main():
             handle.write(text)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -12,16 +12,16 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 The picture is the final base database (full pass 7 with the hold stage, `runs/final_signoff.rst`); release
 1.0 rebuilt the same database byte for byte.
 
-**State: release 1.0 (tag `v1.0`, commit 22da0bb). The design is not signed off.** From a clean checkout of
-the tag with an empty build folder, `make signoff` rebuilt both revisions to GDS in 4 h 56 min and ran both
+**State: release 1.0 (commit 22da0bb). The design is not signed off.** From a clean checkout of
+that commit with an empty build folder, `make signoff` rebuilt both revisions to GDS in 4 h 56 min and ran both
 whole sign-off runs and our own checks (`runs/release_1_0.rst`, `runs/release_1_0_report.txt`). The rebuilt
 databases and netlists equal the earlier ones byte for byte, and the GDS files differ only in their date
 fields. Both whole runs end SIGNOFF OPEN with 26 checks passed, on listed misses only: the base on `goals`
 (die area 41,024 um2 against the 36,900 um2 goal); the change-order revision on the same `goals` item and on
 `equiv`, where the command leaves 32 `u_repair.solution` next states undecided (a `tool:` row, with our
 miter proof standing in). Under the release bars (`signoff run --release`, nothing may be open) both
-revisions end SIGNOFF FAIL on those same items. The base layout comes from the flow of commit 96a505b; the
-tag changes no flow input after it.
+revisions end SIGNOFF FAIL on those same items. The base layout comes from the flow of commit 96a505b, and
+commit 22da0bb changes no flow input after it.
 
 ## Targets and results
 
@@ -46,11 +46,11 @@ gave the same figures as the run on the working build (`runs/final_signoff.rst`,
 | four-state reset | no control output unknown after reset | none unknown | `scripts/xcheck.py` |
 | clock skew | (no limit of its own) | 59.3 ps over registers and SRAM clock pins, placement parasitics | `scripts/clock_report.py` |
 | clock slew | at most 60 ps | 36.2 ps (typical corner) | `signoff run` (clocks) |
-| power | (reported) | 156.4 mW on the workload at the typical corner; the memories count only with their stated figures (an estimate) | `signoff run` (power) |
+| power | (reported) | 156.4 mW on the workload at the typical corner. It includes both the specification's memory estimates (52.0 mW) and the internal power of the kit's placeholder memory views (86.3 mW, almost all on their clock pins), so it and the figures that rest on it, such as the IR drop, are estimates | `signoff run` (power) |
 | static IR drop | at most 2% per rail | 1.07% (7.5 mV), measured with ideal supplies at the M7 pins | `signoff run` (ir) |
 | pin access at macros and boundary | no violation | none | `scripts/pin_access.py` |
 | routing | no violation | router: 0 markers; sign-off: no rule violation, short or open | `signoff run` (routing) |
-| DRC | no violation | no judged marker in the 87 windows of the command's draw on this layout, nor in 161 more drawn on full pass 7; our stand-in found none in the other 184, with the latch-up rule judged on the whole die (see below) | `signoff run` (drc), `scripts/drc_windows.py`, `scripts/drc_latchup.py` |
+| DRC | no violation | no judged marker in the 87 of the die's 432 windows that the command's default draw judged on the final GDS. The other 345 were not judged on it. The `--seed` draws judged 161 of them, with no judged marker, but on full pass 7's GDS, a different GDS, so they do not count for this one | `signoff run` (drc) |
 | LVS | no violation | no short or open traced in the GDS | `signoff run` (lvs) |
 | bench | every run passes | 12 of 12 on RTL, and on the synthesized and final netlists from four starts each | `signoff run` (bench, gatesim) |
 | mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff run` (mutants), `tb/README.rst` |
@@ -73,11 +73,20 @@ final base database (`doc/eco.rst`). Figures from release 1.0's rebuild, SIGNOFF
 | setup, SS | 1.0 GHz | +32.3 ps after 7 threshold-voltage swaps (-32.6 ps as routed) | `signoff run` (slack) |
 | hold, FF | 6 ps goal | +6.80 ps | `signoff run` (slack, goals) |
 | bench | every run passes | 16 of 16 items, with `+test=peel_force` | `signoff run` (bench) |
+| DRC | no violation | no judged marker in the 87 of the die's 432 windows that the command's default draw judged on the revision's final GDS. The other 345 were not judged | `signoff run` (drc) |
 
 Open there: `goals` on the die area (`colusa_bpd_eco:goals:die_area_um2`) and `equiv` on the 32 undecided
 `u_repair.solution` next states (`colusa_bpd_eco:equiv:registers`, `tool:`). The first whole run had failed
 on `frozen` as well, through an exception for fill that matched nothing; that exception is gone. The revision's
 hand-off views were written by `make handoff-eco` from this layout.
+
+## Releases
+
+A release is named by its commit, because a clone of main carries no tags.
+
+| release | commit | state | record |
+|---|---|---|---|
+| 1.0 | 22da0bb | both revisions SIGNOFF OPEN on listed misses, not signed off | `runs/release_1_0.rst` |
 
 ## What is closed and what is open
 
@@ -90,25 +99,25 @@ on buffers fed from the register tree, the flow to a routed and streamed layout 
 hand-off views (`build/flow/handoff/base` and `build/flow/handoff/eco`), one session for each corner's model.
 
 Open:
-- Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height, and
-  turned it has no legal pin access (five trials, `runs/first_full_pass.rst`).
+- Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height.
+  Turned, it has no legal access to 35 of its signal pins (among them `wd_in[0]`, `addr_in[0]`, `addr_in[8]`
+  and `ce_in`), which lie 24 nm from the end of a 96 nm supply strip on M4 in its LEF, so no choice of
+  connected bits lets the RAM turn. The pin-access trials of `runs/first_full_pass.rst` each reported one
+  DRT-0073 per memory, an error that ends pin access, so they show nothing about the other pins.
 - The change-order revision: `equiv` leaves 32 next states undecided (`tool:` row; `make eco-prove` stands
   in). Retried in the release rebuild with the same result; the command's own ABC script, run on its
-  remaining cases without a time-out, proves none of them in 36 minutes (`doc/eco.rst`). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states. Its DRC
-  was judged on the command's default draw only (87 windows).
-- DRC: the command's `--seed` draws reach 248 of the 432 windows and no more (161 of them drawn on full pass 7,
-  whose GDS differs from the final one in ten cell references). Our stand-in ran the platform's deck on the
-  other 184 (`make check-drc-windows`) and on the whole die for the latch-up rule, which a clip cannot judge
-  (`make check-drc-latchup`): no judged marker, so every window has been judged once, 184 of them by our
-  stand-in and not by the sign-off command (`runs/final_signoff.rst`). The deck finds no M2 or M3 spacing error
-  even where one is drawn, and the memories are empty in the GDS, so shapes beside their pins go unchecked by
-  the stand-in. The change-order revision's windows were judged by the command's default draw (87) and the
-  whole-die latch-up run only.
+  remaining cases without a time-out, proves none of them in 36 minutes (`doc/eco.rst`). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states.
+- DRC: on each final GDS of release 1.0 the command's default draw judged 87 of the die's 432 windows, and
+  the other 345 were not judged (`runs/final_signoff.rst`, `runs/eco_signoff.rst`). The base's `--seed` draws
+  judged 161 more windows, but on full pass 7's GDS, which differs from the final one in ten cell
+  references, so they do not count for the final GDS. Two scripts that ran the platform's deck on the
+  remaining windows outside the sign-off command were removed from the project, and their results are no
+  sign-off claim.
 - Setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the cause is not traced
   beyond the path itself (`runs/restitch_signoff.rst`).
 - The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
   kept 36 markers that it could not clear (`runs/hold_eco.rst`); the cause is not understood.
-- Release 1.0 (`v1.0`) is rebuilt from a clean checkout, and both revisions end SIGNOFF OPEN on the listed
+- Release 1.0 (commit 22da0bb) is rebuilt from a clean checkout, and both revisions end SIGNOFF OPEN on the listed
   misses above and SIGNOFF FAIL under the release bars (`runs/release_1_0.rst`); the design is not signed off.
   In that rebuild `make signoff` exits with status 2: the utilization check fails on its listed miss, and
   `make eco-lock` fails in a checkout that has no locked copy beside it, since its run then judges nothing
@@ -177,4 +186,3 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 | `make eco` | the change-order revision: synthesis of the tree, the ECO on the base database, setup swaps, finish and GDS |
 | `make eco-count`, `make eco-prove`, `make eco-scan` | the ECO's disturbance count, equivalence proof and scan shift |
 | `make hold` | the hold stage on the routed base (threshold-voltage swaps) |
-| `make check-drc-windows` | the platform's DRC deck on the windows that the sign-off draws did not reach |
