@@ -1,10 +1,10 @@
-# After the clock tree: SRAM clock pins onto the register tree, scan links by leaf, port budgets, repair, clock spacing rule
+# After the clock tree: memory clock gates onto the register tree, scan links by leaf, port budgets, repair, clock spacing rule
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Leaf nets of a clock net's tree: nets that clock flops, reached through the tree's buffers and delay buffers but
-# not through clock gates, so a macro keeps exactly the clock it had
+# not through clock gates
 proc clock_leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -46,14 +46,13 @@ proc net_driver_xy {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Each SRAM clock pin gets a BUFx12 of its own beside the macro, fed from the net that feeds the nearest
-# leaf buffer of its clock's tree, so the pin is clocked at the leaves' level. A pin of 25 fF hung directly on a
-# leaf net took that leaf's clock slew to 68.5 ps at the typical corner, over the 60 ps limit
-# (runs/first_signoff.rst).
-set sram_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_clock_index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
+# Each memory clock gate is fed from the net that feeds the nearest leaf buffer of its clock's tree, so the
+# memory is clocked at about the leaves' level, and is placed beside its memory's clock pin. In release 1.0 a
+# BUFx12 stood in the gate's place; a 25 fF pin hung directly on a leaf net took that leaf's clock slew to
+# 68.5 ps at the typical corner, over the 60 ps limit (runs/first_signoff.rst).
+foreach entry $::memory_clock_gates {
+  lassign $entry gate_name inst_name pin_name net_name
+  set gate [$block findInst $gate_name]
   set inst [$block findInst $inst_name]
   set pin [$inst findITerm $pin_name]
   set box [$pin getBBox]
@@ -80,27 +79,22 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
-  set name "clkbuf_sram_$sram_clock_index"
-  set buffer [odb::dbInst_create $block $sram_clock_buffer $name]
-  set net [odb::dbNet_create $block "clknet_sram_$sram_clock_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  [$gate findITerm CLK] connect $branch
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   # Beside the pin, just outside the macro's west or east edge; detailed placement legalizes it
+  set master [$gate getMaster]
   set macro_box [$inst getBBox]
   set halo [expr {round(2.5 * $dbu)}]
   if {abs($pin_x - [$macro_box xMin]) <= abs($pin_x - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - $halo - [$sram_clock_buffer getWidth]}]
+    set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $halo}]
   }
   set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$sram_clock_buffer getWidth]))}]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr sram_clock_index
-  puts "Clock tree: $inst_name $pin_name on $name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  puts "Clock tree: $inst_name $pin_name gated by $gate_name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
 # Scan links by clock leaf

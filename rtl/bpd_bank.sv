@@ -44,6 +44,7 @@ module bpd_bank (
 
   bpd_regfile_64x64 u_regfile (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (ren),
     .raddr (raddr),
     .rdata (rdata),

@@ -233,6 +233,7 @@ module bpd_lane (
 
   bpd_sram_64x28 u_message_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

@@ -118,6 +118,7 @@ module bpd_peel (
 
   bpd_sram_2048x39 u_list (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (list_ce),
     .we    (list_we),
     .addr  (list_addr),
@@ -127,6 +128,7 @@ module bpd_peel (
 
   bpd_regfile_128x64 u_counter (
     .clk   (clk),
+    .scan_en (scan_en),
     .ren   (count_ren),
     .raddr (count_raddr),
     .rdata (count_rdata),

@@ -95,6 +95,7 @@ module bpd_sched #(
 
     bpd_sram_256x64 u_ram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (ce),
       .we    (we),
       .addr  (addr),

@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM wrapper
 module bpd_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,18 @@ module bpd_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // The macro sees a clock edge only in a cycle that selects it, and holds its output otherwise.
+  logic macro_clk;
+
+  bpd_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
