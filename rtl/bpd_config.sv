@@ -110,9 +110,18 @@ module bpd_config (
   logic        readback_pending;
   logic        readback_request;
 
+  logic        register_clk;
+
   assign readback_request = apply && entry_address == 16'h0040;
 
-  always_ff @(posedge clk) begin
+  bpd_clock_gate u_register_gate (
+    .clk       (clk),
+    .enable    (cfg_rst || apply),
+    .scan_en   (scan_en),
+    .gated_clk (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (cfg_rst) begin
       load_copy        <= 1'b0;
       epoch_copy       <= 1'b0;
@@ -159,16 +168,33 @@ module bpd_config (
   end
 
   // layer lengths and schedule starts, never reset
+  logic layer_clk;
+  logic start_clk;
+
+  bpd_clock_gate u_layer_gate (
+    .clk       (clk),
+    .enable    (apply && is_layer(entry_address)),
+    .scan_en   (scan_en),
+    .gated_clk (layer_clk)
+  );
+
   for (genvar i = 0; i < 64; i++) begin : g_layer
-    always_ff @(posedge clk) begin
+    always_ff @(posedge layer_clk) begin
       if (apply && is_layer(entry_address) && entry_address[5:0] == i[5:0]) begin
         layer_table[4*i +: 4] <= entry_data[3:0];
       end
     end
   end
 
+  bpd_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (apply && is_start(entry_address)),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
   for (genvar i = 0; i < 8; i++) begin : g_start
-    always_ff @(posedge clk) begin
+    always_ff @(posedge start_clk) begin
       if (apply && is_start(entry_address) && entry_address[2:0] == i[2:0]) begin
         sched_start[8*i +: 8] <= entry_data[7:0];
       end

@@ -393,10 +393,19 @@ module bpd_ctrl (
   logic [15:0] window_count;
   logic [11:0] misframed_count;
   logic        window_begin;
+  logic        result_clk;
 
   assign window_begin = state == Idle && ingest_active;
 
-  always_ff @(posedge clk) begin
+  bpd_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (rst || window_begin || (state == Ingest && ingest_done) || (state == Peel && peel_done)
+                || (state == Iterate && iteration_end) || (state == Repair && repair_done)),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (rst || window_begin) begin
       result_misframed     <= 1'b0;
       result_converged     <= 1'b0;
@@ -430,7 +439,16 @@ module bpd_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  bpd_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (rst || window_end),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       window_count    <= '0;
       misframed_count <= '0;
