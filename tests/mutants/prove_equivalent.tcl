@@ -6,7 +6,8 @@
 # address, enables and write data become outputs that must match. clk2fflogic turns every flop and the
 # clock gate latches into logic on one global clock, so clk and ring_clk may toggle freely. An RTL module
 # named in the macro list is cut out the same way, and a macro may name the wires to cut, for a net that
-# carries different names in the two builds.
+# carries different names in the two builds. A proof with scan_en held ties the test pin of every clock
+# gate to 0, as in functional mode.
 #
 # Mutant 102 changes a register that repair reads only in some states, so its last part is a temporal
 # induction on the whole block (SymbiYosys), with the invariants written in tests/mutants/flag_reads.sv.
@@ -30,7 +31,7 @@ proc edit_copy {source edits target} {
   close $handle
 }
 
-proc build {top files macros name gates} {
+proc build {top files macros name gates scan} {
   set options {}
   foreach entry $macros {
     set macro [lindex $entry 0]
@@ -52,6 +53,10 @@ proc build {top files macros name gates} {
     yosys expose t:$macro %ci1 {*}$wires %i
     yosys delete t:$macro
   }
+  if {$scan eq "held"} {
+    yosys delete -port w:scan_en
+    yosys connect -set scan_en 1'b0
+  }
   yosys opt_clean
   if {$gates} {
     yosys clk2fflogic
@@ -62,14 +67,14 @@ proc build {top files macros name gates} {
 # Compare the two builds. A name in blacklist stays unmatched, for a register that the mutant changes only
 # in cycles where nothing reads it, and expect is "equivalent" or "different". The proofs look back seq
 # steps, which must reach past a chain of unmatched registers. Sources without clock gates (rewritten by
-# ungate below) need no clk2fflogic, and a step is then one clock cycle.
-proc prove {label top gold_files gate_files macros blacklist expect {seq 2} {gates 1}} {
+# ungate below) need no clk2fflogic, and a step is then one clock cycle. scan is "free" or "held".
+proc prove {label top gold_files gate_files macros blacklist expect {seq 2} {gates 1} {scan free}} {
   global work failures
   puts "=== $label"
   yosys design -reset
-  build $top $gold_files $macros gold $gates
+  build $top $gold_files $macros gold $gates $scan
   yosys design -stash gold
-  build $top $gate_files $macros gate $gates
+  build $top $gate_files $macros gate $gates $scan
   yosys design -copy-from gold -as gold gold
   set list_file $work/blacklist.txt
   set handle [open $list_file w]
@@ -135,11 +140,19 @@ proc ungate {source target} {
     }
     set text [string replace $text $start [string first ";" $text $close] ""]
     set old "always_ff @(posedge $port(gated_clk)) begin"
-    set first [string first $old $text $start]
-    if {$first < 0} {
-      error "$source: no flop block on $port(gated_clk) after its gate"
-    }
     set new "always_ff @(posedge $port(clk)) if (($port(enable)) || $port(scan_en)) begin"
+    set first [string first $old $text $start]
+
+    # A memory wrapper's gate drives only its macro's clock pin, and the macro then takes the clock
+    # itself. Its enable is the macro's own select, so the macro model does the same on either clock.
+    if {$first < 0} {
+      set old "($port(gated_clk))"
+      set new "($port(clk))"
+      set first [string first $old $text $start]
+    }
+    if {$first < 0} {
+      error "$source: $port(gated_clk) drives neither a flop block nor a macro after its gate"
+    }
     set text [string replace $text $first [expr {$first + [string length $old] - 1}] $new]
   }
   foreach {found clock} [regexp -all -inline {posedge (\w+)} $text] {
@@ -244,7 +257,7 @@ set first_on_go {
   "      layer_first <= go;\n      layer_stop  <= 1'b0;\n"
 }
 
-# Mutant: restart stuck at 0 for pending (rtl/bpd_sched.sv:137)
+# Mutant: restart stuck at 0 for pending (rtl/bpd_sched.sv:138)
 set pending_restart {
   "        next_valid[l] <= 1'b0;\n        pending[l] <= 1'b0;\n        index[l] <= '0;\n      end else begin\n"
   "        next_valid[l] <= 1'b0;\n        pending[l] <= grant[l];\n        index[l] <= '0;\n      end else begin\n"
@@ -284,7 +297,7 @@ prove "bpd_ctrl.sv:232, layer_start with layer_stop, as the lanes see it" bpd_ct
 prove "bpd_ctrl.sv:219, engine == EngineOff stuck at 1 for layer_first" bpd_ctrl \
   [list rtl/bpd_ctrl.sv {*}$ctrl_files] [list $work/first/bpd_ctrl.sv {*}$ctrl_files] {} {} equivalent
 
-prove "bpd_sched.sv:137, restart stuck at 0 for pending" bpd_sched \
+prove "bpd_sched.sv:138, restart stuck at 0 for pending" bpd_sched \
   {rtl/bpd_sched.sv rtl/bpd_sram_256x64.sv rtl/bpd_clock_gate.sv} \
   [list $work/sched/bpd_sched.sv rtl/bpd_sram_256x64.sv rtl/bpd_clock_gate.sv] {fakeram_256x64} {} equivalent
 
@@ -292,13 +305,34 @@ prove "bpd_ring.sv:150, in_header stuck at 1 for packet_write" bpd_ring \
   {rtl/bpd_ring.sv rtl/bpd_ring_fifo.sv rtl/bpd_sync.sv rtl/bpd_clock_gate.sv} \
   [list $work/ring/bpd_ring.sv rtl/bpd_ring_fifo.sv rtl/bpd_sync.sv rtl/bpd_clock_gate.sv] {} {packet_write} equivalent
 
-prove "bpd_lane.sv:340, bit 15 of the read entry free" bpd_lane \
+prove "bpd_lane.sv:341, bit 15 of the read entry free" bpd_lane \
   [list $work/lane_port/bpd_lane.sv rtl/bpd_sram_64x28.sv rtl/bpd_clock_gate.sv] \
   [list $work/lane/bpd_lane.sv rtl/bpd_sram_64x28.sv rtl/bpd_clock_gate.sv] {fakeram7_64x28} {posterior} equivalent
 
 # Control: the same layer_start mutant at the raw port of bpd_ctrl must be found different
 prove "control, bpd_ctrl.sv:232 at the raw layer_start port" bpd_ctrl \
   [list rtl/bpd_ctrl.sv {*}$ctrl_files] [list $work/stop_raw/bpd_ctrl.sv {*}$ctrl_files] {} {} different
+
+# Mutant 104: the layer decode stuck at 1 in the load of entry 10 of layer_table (rtl/bpd_config.sv:96).
+# The table's clock gate still opens only on a layer write, so the extra loads need scan_en high. In the
+# netlist every flop is a scan flop, which shifts then and ignores its D input, so the proof holds scan_en
+# at 0.
+set layer_any_address {
+  "      if (apply && is_layer(entry_address) && entry_address[5:0] == i[5:0]) begin\n"
+  "      if (apply && (i == 10 || is_layer(entry_address)) && entry_address[5:0] == i[5:0]) begin\n"
+}
+file mkdir $work/layer
+edit_copy rtl/bpd_config.sv $layer_any_address $work/layer/bpd_config.sv
+set config_files {rtl/bpd_sync.sv rtl/bpd_clock_gate.sv}
+
+prove "bpd_config.sv:96, layer decode stuck at 1 for entry 10 of layer_table, scan_en at 0" bpd_config \
+  [list rtl/bpd_config.sv {*}$config_files] [list $work/layer/bpd_config.sv {*}$config_files] {} {} \
+  equivalent 2 1 held
+
+# Control: with scan_en free the forced clock lets the mutant load entry 10 on other writes
+prove "control, bpd_config.sv:96 with scan_en free" bpd_config \
+  [list rtl/bpd_config.sv {*}$config_files] [list $work/layer/bpd_config.sv {*}$config_files] {} {} \
+  different
 
 # Mutant 19, in bpd_array with the lanes cut out. Both builds hand the lanes bit 15 of the read entry as
 # 0, which the lane proof above allows, and the gate build replaces bit 15 of bank 3's read word by a free
