@@ -47,9 +47,11 @@ proc net_driver_xy {net} {
 }
 
 # Each memory clock gate is fed from the net that feeds the nearest leaf buffer of its clock's tree, so the
-# memory is clocked at about the leaves' level, and is placed beside its memory's clock pin. In release 1.0 a
-# BUFx12 stood in the gate's place; a 25 fF pin hung directly on a leaf net took that leaf's clock slew to
-# 68.5 ps at the typical corner, over the 60 ps limit (runs/first_signoff.rst).
+# memory is clocked at about the leaves' level, and is placed beside that leaf buffer. The gate's 6 fF clock
+# pin then sits where the branch already runs, and the gate drives the wire to the memory's 25 fF pin. Placed
+# beside the memory pin instead, 22 of the 31 gates' clock pins saw over 60 ps of slew at the typical corner,
+# up to 96 ps (runs/power_recovery.rst). In release 1.0 a BUFx12 stood in the gate's place beside the pin; a
+# 25 fF pin hung directly on a leaf net took that leaf's clock slew to 68.5 ps (runs/first_signoff.rst).
 foreach entry $::memory_clock_gates {
   lassign $entry gate_name inst_name pin_name net_name
   set gate [$block findInst $gate_name]
@@ -81,18 +83,20 @@ foreach entry $::memory_clock_gates {
   }
   [$gate findITerm CLK] connect $branch
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  # Beside the pin, just outside the macro's west or east edge; detailed placement legalizes it
-  set master [$gate getMaster]
-  set macro_box [$inst getBBox]
-  set halo [expr {round(2.5 * $dbu)}]
-  if {abs($pin_x - [$macro_box xMin]) <= abs($pin_x - [$macro_box xMax])} {
-    set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $halo}]
+  # Beside the leaf buffer; detailed placement legalizes it
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
   }
+  if {$leaf_driver eq ""} {
+    utl::error FLW 984 "leaf net [$best getName] of $inst_name $pin_name has no driving cell"
+  }
+  set leaf_box [$leaf_driver getBBox]
   set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-  $gate setLocation $x $pin_y
+  set x [expr {max([$core xMin], min([$leaf_box xMax], [$core xMax] - [[$gate getMaster] getWidth]))}]
+  $gate setLocation $x [$leaf_box yMin]
   $gate setPlacementStatus PLACED
   puts "Clock tree: $inst_name $pin_name gated by $gate_name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }

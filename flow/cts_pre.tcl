@@ -4,8 +4,9 @@
 # builder would give those gates a tree of their own and clock the memories well ahead of their registers, so
 # the gates' clock pins are taken off the net here and hung on the register tree once it is built.
 # An ICGx1 takes a 25 fF memory clock pin to about 90 ps of slew at the typical corner. Each of these gates
-# becomes an ICGx8DC, which keeps the slew near 30 ps and is 10 ps faster than the BUFx12 that stood there in
-# release 1.0; an ICGx4 gave 63 ps of slew at the slow corner and clocked the memories 20 ps late.
+# becomes an ICGx8DC, which keeps the slew at the pin near 30 ps and clocked the memories 11 ps earlier on
+# average than the BUFx12 that stood there in release 1.0; an ICGx4 gave 63 ps of slew at the slow corner and
+# clocked them about 20 ps late (runs/power_recovery.rst).
 set block [ord::get_db_block]
 set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set ::memory_clock_gates {}
