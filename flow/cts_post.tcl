@@ -46,12 +46,15 @@ proc net_driver_xy {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Each memory clock gate is fed from the net that feeds the nearest leaf buffer of its clock's tree, so the
-# memory is clocked at about the leaves' level, and is placed beside that leaf buffer. The gate's 6 fF clock
-# pin then sits where the branch already runs, and the gate drives the wire to the memory's 25 fF pin. Placed
-# beside the memory pin instead, 22 of the 31 gates' clock pins saw over 60 ps of slew at the typical corner,
-# up to 96 ps (runs/power_recovery.rst). In release 1.0 a BUFx12 stood in the gate's place beside the pin; a
-# 25 fF pin hung directly on a leaf net took that leaf's clock slew to 68.5 ps (runs/first_signoff.rst).
+# Each memory clock gate is fed through a BUFx12 of its own from the net that feeds the nearest leaf buffer
+# of its clock's tree, and both stand beside the memory's clock pin. The branch then carries the same load
+# as in release 1.0, where that BUFx12 drove the memory pin itself, and the memory is clocked about one gate
+# delay later. Hung on the branch without the buffer, the gates' 6 fF clock pins took 22 of them over 60 ps
+# of slew at the typical corner, up to 96 ps beside the memory and 81 ps beside the leaf buffer
+# (runs/power_recovery.rst). A 25 fF pin hung directly on a leaf net took that leaf's clock slew to
+# 68.5 ps (runs/first_signoff.rst).
+set memory_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memory_clock_index 0
 foreach entry $::memory_clock_gates {
   lassign $entry gate_name inst_name pin_name net_name
   set gate [$block findInst $gate_name]
@@ -81,24 +84,32 @@ foreach entry $::memory_clock_gates {
       }
     }
   }
-  [$gate findITerm CLK] connect $branch
+  set name "clkbuf_memory_$memory_clock_index"
+  set buffer [odb::dbInst_create $block $memory_clock_buffer $name]
+  set net [odb::dbNet_create $block "clknet_memory_$memory_clock_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  # Beside the leaf buffer; detailed placement legalizes it
-  set leaf_driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
+  incr memory_clock_index
+  # Buffer and gate just outside the macro's west or east edge, level with the pin; detailed placement
+  # legalizes them
+  set macro_box [$inst getBBox]
+  set halo [expr {round(2.5 * $dbu)}]
+  set width [expr {[$memory_clock_buffer getWidth] + [[$gate getMaster] getWidth]}]
+  if {abs($pin_x - [$macro_box xMin]) <= abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
   }
-  if {$leaf_driver eq ""} {
-    utl::error FLW 984 "leaf net [$best getName] of $inst_name $pin_name has no driving cell"
-  }
-  set leaf_box [$leaf_driver getBBox]
   set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$leaf_box xMax], [$core xMax] - [[$gate getMaster] getWidth]))}]
-  $gate setLocation $x [$leaf_box yMin]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$x + [$memory_clock_buffer getWidth]}] $pin_y
   $gate setPlacementStatus PLACED
-  puts "Clock tree: $inst_name $pin_name gated by $gate_name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  puts "Clock tree: $inst_name $pin_name gated by $gate_name behind $name, fed from [$branch getName], leaf driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
 # Scan links by clock leaf
