@@ -169,3 +169,130 @@ first whole run had 149 and 7,218), so the 5,000 cells budgeted for SRAM hold we
 chains. Full pass 7 stitches the links again by clock leaf after the tree, and its final database has 124
 hold cells at SRAM inputs and 2,448 elsewhere (``runs/unit_cells.rst``, ``runs/restitch_signoff.rst``).
 
+
+Review of the memory clock gates
+================================
+
+Release 1.1 gates every memory clock pin by the memory's select, which changes the clocking after the RTL
+freeze. Before it went into a full run the change was reviewed by trying to break it, with the tests of
+``tests/memory_gate/run.sh`` (about 22 minutes, not in CI), static timing on the clock tree database of the
+first trial and reading. Rows that hold say what was run to show it.
+
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| id   | failing case                                                               | severity | fix, or reason for none                                    | covered by                         |
++======+============================================================================+==========+============================================================+====================================+
+| G1   | Can any consumer tell a gated wrapper from release 1.0's? Each of the five | none     | Holds.                                                     | ``tests/memory_gate/run.sh``,      |
+|      | wrappers, with its macro model and ``ICGx1_ASAP7_75t_L.v``, was compared   |          |                                                            | cases ``sram_*``, ``regfile_*``    |
+|      | with the release 1.0 wrapper for every input sequence, with the clock, the |          |                                                            | and ``bad_*_gate*``                |
+|      | enables and ``scan_en`` free to change in any time step, also while the    |          |                                                            |                                    |
+|      | clock is high. All five are equal, so ``scan_en`` has no effect on the     |          |                                                            |                                    |
+|      | memories either. Three bad gates fail: an SRAM gate enabled by ``ce &      |          |                                                            |                                    |
+|      | !we`` and a regfile write gate enabled by ``ren`` lose writes, and a gate  |          |                                                            |                                    |
+|      | without its latch loses the write whose select falls in the step in which  |          |                                                            |                                    |
+|      | ``clk`` rises.                                                             |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G2   | Does the block still decode as release 1.0 does? All 12 runs of the locked | none     | Holds.                                                     | ``tests/memory_gate/run.sh``, case |
+|      | testbench pass on the change (Verilator), with release 1.0's figures:      |          |                                                            | ``activity``; the 12 runs on both  |
+|      | ``iteration_cycles`` 592, ``peel_check_cycles`` 8, ``cycles`` 81,925.      |          |                                                            | trees                              |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G3   | Does a macro see an edge only when it is selected? In the workload run     | none     | Holds.                                                     | ``tests/memory_gate/run.sh``,      |
+|      | each of the 31 macro clock pins has an edge in exactly its enabled cycles: |          |                                                            | cases ``activity`` and             |
+|      | bank reads 27.9%, bank writes 25.2%, message RAMs 6.9%, schedule RAMs      |          |                                                            | ``bad_stuck_on_gate``              |
+|      | 11.0%, check-list RAM 1.6%, counter reads 2.2% and writes 3.1% of 199,005  |          |                                                            |                                    |
+|      | cycles. At 2.69 pJ per cycle and pin that is about 14 mW against 83 mW at  |          |                                                            |                                    |
+|      | 1 GHz (an estimate on the typical-only macro view). An ``ICGx8DC`` takes   |          |                                                            |                                    |
+|      | 4.1 uW of internal power at TT, the ``BUFx12`` that it replaces 5.7 uW. A  |          |                                                            |                                    |
+|      | gate held open by SE tied high passes every functional check and is caught |          |                                                            |                                    |
+|      | only by the edge count.                                                    |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G4   | Does a consumer rely on a memory output holding across an edge that is not | none     | Holds, and removes release 1.0's reliance on a macro       | ``tests/memory_gate/run.sh``,      |
+|      | a read? With macro models that put new data on the output at every such    |          | behaviour that the kit's model does not have.              | cases ``unselected_edges`` and     |
+|      | edge (the kit's own 2048x39 model drives X on a deselected edge), release  |          |                                                            | ``bad_release_unselected_edges``   |
+|      | 1.0 fails all 12 bench runs, so it relied on our models holding the        |          |                                                            |                                    |
+|      | output. The change passes all 12, so nothing relies on the output across a |          |                                                            |                                    |
+|      | write edge, and deselected edges no longer reach the macros.               |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G5   | Four-state start. The four-state reset check passes with no unknown        | none     | Holds.                                                     | ``scripts/xcheck.py`` on the       |
+|      | control output in 1,037 core samples. The gated clocks stay unknown until  |          |                                                            | change, and a probe of the 31      |
+|      | the first low phase after the enables are known (enables from cycle 3,     |          |                                                            | clocks and enables around          |
+|      | gated clocks from cycle 4, core reset released in cycle 4). Before that    |          |                                                            | ``xcheck_tb``                      |
+|      | the models see edges with unknown enables and do nothing, as in release    |          |                                                            |                                    |
+|      | 1.0.                                                                       |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G6   | Read during write on two gated clocks. The counter read-modify-write reads | none     | Holds. The macro view has no check between ``rclk`` and    | STA on ``4_cts.odb``, G1           |
+|      | a word while another slot of it is written, and a bank can do the same.    |          | ``wclk``, so this rests on the placement in                |                                    |
+|      | Both gates of every regfile hang on the same branch side by side, and      |          | ``cts_post.tcl``.                                          |                                    |
+|      | ``rclk`` and ``wclk`` arrive within 0.2 ps of each other at SS and FF. G1  |          |                                                            |                                    |
+|      | covers a read and a write on one edge.                                     |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G7   | The memory enables are now the block's critical paths. A gate's setup is   | high     | Kept the 30 ps setup repair margin. Since run G the gates  | STA on ``4_cts.odb``;              |
+|      | checked at its clock pin on the branch, which in the worst path sees the   |          | are fed through a BUFx12 (G8), which gives the enables     | ``4_1_cts.log`` and                |
+|      | edge 86 ps before the launching flop (OCV included), and the ``ICGx8DC``   |          | that buffer's delay more time: after run G's tree the      | ``5_1_grt.log`` of the flow run    |
+|      | needs 103 ps of setup at the 120 ps enable slew where the macro needs 50   |          | worst gate enable has +41.2 ps and at global routing no    |                                    |
+|      | ps. On ``4_cts.odb`` at SS the bank 2 read gate has +37.0 ps and the       |          | gate is the worst endpoint. Routed slack at the gates is   |                                    |
+|      | check-list gate +37.7 ps, while the same nets have +128.9 and +135.0 ps at |          | in runs/power_recovery.rst.                                |                                    |
+|      | the macro pins. Before repair the tree stage had -32.2 ps at the           |          |                                                            |                                    |
+|      | check-list gate and global routing -18.8 ps at the bank 2 read gate among  |          |                                                            |                                    |
+|      | 15 failing endpoints, and after it the check-list gate is again the worst  |          |                                                            |                                    |
+|      | endpoint (+35.3 ps). They close only with the 30 ps setup repair margin    |          |                                                            |                                    |
+|      | that came in a later commit of ``flow/cts.mk``, whose comment gives 12 ps  |          |                                                            |                                    |
+|      | without it. Routed slack is not known yet (release 1.0: +50.9 ps).         |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G8   | Clock slew at the gates. At TT, on ``4_cts.odb`` with placement            | high     | Each gate is now fed through a BUFx12 of its own from the  | STA on 4_cts.odb at TT, also with  |
+|      | parasitics, 20 of the 31 gate clock pins exceed 60 ps, worst 100.0 ps at   |          | branch, and both stand beside the memory pin, so the       | the gates swapped to ICGx4; runs F |
+|      | the check-list gate 65.8 um from its leaf driver, while every register     |          | branch carries release 1.0's load (flow/cts_post.tcl). On  | and G (runs/power_recovery.rst)    |
+|      | clock pin stays at or below 43.4 ps and every other gate at or below 30.1  |          | run G's clock tree database the gate clock pins see at     |                                    |
+|      | ps. Each gate sits beside its macro at the end of a long branch wire, and  |          | most 13.5 ps and the memory pins about 24 ps at TT. Gates  |                                    |
+|      | its clock pin takes 6.17 fF where release 1.0's ``BUFx12`` took 1.25 fF.   |          | placed beside the leaf buffer instead (run F) still left   |                                    |
+|      | The 31 pins put about 150 fF more on branch nets than release 1.0 did,     |          | 19 over 60 ps, up to 81 ps.                                |                                    |
+|      | after the tree was balanced without them. With ``ICGx4`` masters (2.27 fF) |          |                                                            |                                    |
+|      | the worst is 72.6 ps, at 4 pins over 60 ps.                                |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G9   | Hold at the memory inputs with a gate in place of the ``BUFx12``. At 25 fF | low      | Kept ICGx8DC. The comment in cts_pre.tcl now gives the     | Liberty delays of ``BUFx12``,      |
+|      | and 30 ps input slew the committed ``ICGx8DC`` is faster than the          |          | measured 11 ps earlier arrival on average (trial B) and no | ``ICGx1``, ``ICGx4`` and           |
+|      | ``BUFx12`` at every corner (rise 34.7 against 41.0 ps at SS, 18.5 against  |          | ICGx1 figure beyond about 90 ps.                           | ``ICGx8DC`` at SS, TT and FF;      |
+|      | 24.6 ps at FF), so the macro inputs gain about 6 ps of hold at FF and lose |          |                                                            | ``4_1_cts.log``                    |
+|      | about 6 ps of setup at SS. The ``ICGx4`` of the first version was slower   |          |                                                            |                                    |
+|      | (56.5 ps at SS, 29.8 ps at FF, rise slew 77.6 ps at SS) and would have     |          |                                                            |                                    |
+|      | cost about 5 ps of hold at every macro input. After the tree's repair the  |          |                                                            |                                    |
+|      | worst hold is +9.8 ps at the 10 ps margin. The comment in ``cts_pre.tcl``  |          |                                                            |                                    |
+|      | puts the gain at 10 ps and the ``ICGx1`` slew at TT at about 90 ps, where  |          |                                                            |                                    |
+|      | the tables give 6 ps and 187 ps.                                           |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G10  | Enable glitches. The enables are combinational from several sources (``ren | none     | Holds.                                                     | G1 (inputs change in any time      |
+|      | = host_rd_en | rd_en``, the check-list select from the counter read). A    |          |                                                            | step), STA on ``4_cts.odb``        |
+|      | glitch while ``clk`` is low reaches only the latch, and one while ``clk``  |          |                                                            |                                    |
+|      | is high is blocked, so no macro sees an extra edge. Enable hold at the     |          |                                                            |                                    |
+|      | gates is +102 ps or more at FF.                                            |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G11  | Scan. In shift mode SE forces every memory clock on, as release 1.0's      | low      | None for the memories. Whether the shift mode should time  | STA on ``4_cts.odb`` with the      |
+|      | direct clock did, and G1 lets ``scan_en`` change in any step, so capture   |          | gated registers through their gates (case analysis on the  | shift constraints, and on the gate |
+|      | after shift is functional. The memories hold no scan cells,                |          | flops' SE pins rather than on ``scan_en``) is a question   | and two flops. The scan shift      |
+|      | ``scan_stitch.tcl`` traces clock domains through gates and the leaf search |          | for the shift constraints.                                 | simulation was not run             |
+|      | of ``cts_post.tcl`` stops at them. With ``scan_en`` set to 1 by case       |          |                                                            |                                    |
+|      | analysis, OpenSTA times no path to or from a gated macro: bank 2           |          |                                                            |                                    |
+|      | ``ren_in`` has none, and with ``rclk`` moved back onto the branch it has   |          |                                                            |                                    |
+|      | +9,113.5 ps of setup and +70.5 ps of hold. Flops behind the unit gates     |          |                                                            |                                    |
+|      | have been in the same position since release 1.0 (bank 2's                 |          |                                                            |                                    |
+|      | ``host_rd_flags`` has no path to SI, and a gate and two flops alone show   |          |                                                            |                                    |
+|      | the same with SE set to 1 and not with SE at 0 or free). The memories      |          |                                                            |                                    |
+|      | carry no scan data and are timed in the functional mode.                   |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G12  | Flow hooks on other structures. ``cts_pre.tcl`` stops with FLW-0983 when a | none     | Holds. Detailed routing and the ECO have not run on the    | ``cts_pre.tcl`` on eight small     |
+|      | memory clock pin is driven by a buffer, an inverter or a port, when one    |          | change yet.                                                | netlists; masters in ``3_place``,  |
+|      | gate drives two macros or both clocks of a regfile, and when a gate also   |          |                                                            | ``4_1_cts``, ``4_cts`` and         |
+|      | clocks a flop. A gate fed by a unit gate is accepted, and ``cts_post.tcl`` |          |                                                            | ``5_1_grt``                        |
+|      | then takes the nearest leaf under that gate, as release 1.0 did. The 31    |          |                                                            |                                    |
+|      | gates keep ``ICGx8DC`` through the tree and global routing, since repair   |          |                                                            |                                    |
+|      | may not choose ICG cells and ``eco/setup_swaps.tcl`` swaps only cells on   |          |                                                            |                                    |
+|      | data paths.                                                                |          |                                                            |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G13  | ECO. ``eco/change_order.patch`` applies to the changed tree with ``patch   | none     | The mutants' README changed after this review, so the      | ``patch --dry-run`` on a copy of   |
+|      | -p1 --forward`` (one hunk of ``bpd_bank.sv`` moves by a line), and the     |          | patch was brought up to date on the 1.1 tree, where it     | the change                         |
+|      | ECO's new registers join flop leaves, never gate outputs.                  |          | applies without offset. The ECO itself has not run on the  |                                    |
+|      |                                                                            |          | 1.1 base yet.                                              |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+| G14  | The plan still says that every clock gate is an ``ICGx1`` and that the     | low      | The plan's clocking and clock tree sections now describe   | reading                            |
+|      | tree step hangs each of 31 SRAM clock pins on a ``BUFx12`` of its own.     |          | the memory gates, their cell and their placement.          |                                    |
++------+----------------------------------------------------------------------------+----------+------------------------------------------------------------+------------------------------------+
+

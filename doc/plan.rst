@@ -79,8 +79,9 @@ clock        period     clocks                                       sinks after
                         registers, storage of the config FIFO
 ============ ========== ============================================ ===========================
 
-Synthesis gives 13,270 flops and 303 clock gates in all. The split between the clocks is counted from the
-module hierarchy.
+Synthesis gives 13,270 flops and 339 clock gates in all (303 in release 1.0, before the memory clocks and
+five idle register groups were gated for power). The split between the clocks is counted from the module
+hierarchy.
 
 The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer (``bpd_sync``),
 through the Gray-pointer config FIFO, or is a held word qualified by a synchronized toggle. Setup is
@@ -91,7 +92,8 @@ run at 10 ns. We stitch 16 scan chains after global placement, by location: 15 i
 840 flops each) and one in the ring domain. Once the clock tree is built, each chain is stitched again in
 the order of its clock leaves. No chain mixes the two domains, so no lockup latch is needed.
 The ASAP7 scan flop has only a QN output, so the chains invert and the stitcher accounts for it. Every
-clock gate is an ``ICGx1`` behind the ``bpd_clock_gate`` wrapper, with SE driven by ``scan_en``.
+clock gate is an ``ICGx1`` behind the ``bpd_clock_gate`` wrapper, with SE driven by ``scan_en``, except that
+the clock tree stage makes the 31 memory clock gates ``ICGx8DC`` (see Clock tree).
 
 The two resets, ``rst_n`` for the core and ``ring_rst_n`` for the ring, are asynchronous at the pins,
 synchronized in their own domain and applied synchronously, because the ASAP7 scan flop has no
@@ -119,6 +121,13 @@ The RTL is built and verified for 8 lanes only, and it stops elaboration for any
 behind a wrapper (``bpd_sram_*``, ``bpd_regfile_*``, ``bpd_clock_gate``, ``bpd_sync``). The kit ships no
 usable model for ``fakeram7_64x28`` and the wrong ports for the fakeregfiles, so the behavioural models of
 all five macros are our own (``rtl/macros/``).
+
+Each memory wrapper gates the macro's clock through a ``bpd_clock_gate`` of its own, enabled by the macro's
+select: ``ce`` for a single-port SRAM, and ``ren`` and ``wen`` for a regfile's read and write clocks. A macro
+therefore sees a clock edge only in a cycle that reads or writes it. With its select low a macro keeps its
+read data and its contents, so gating its clock changes nothing that the ports or the logic see. On the
+workload the banks read in 28% of the cycles and write in 25%, the message RAMs are selected in 6.9% and the
+schedule RAMs in 11%, and the kit's memory views charge 1.345 pJ for every clock edge, selected or not.
 
 ================================================== ==================================================== ===========================
 unit (module)                                      function                                             macros
@@ -511,7 +520,10 @@ variation, and the first IR analysis will show where the drop actually lands.
 The strap pitch below is an estimate, made before any routed run and to be confirmed by the first IR
 analysis.
 
-Load. The macros draw 52 mW by the requirements' figures. For the logic we estimate about 10.4 mW of
+Load. The macros draw 52 mW by the requirements' figures. The kit's placeholder memory views add their own
+internal power of 1.345 pJ on every clock edge, which the sign-off power check counts on top (86.3 mW in
+release 1.0, whose memories were clocked in every cycle); that part is an estimate, since a real memory
+draws little with its select low, and the grid below is sized without it. For the logic we estimate about 10.4 mW of
 clock power (13,270 flops at about 1.6 fF each, pin and tree together, ungated), 4.9 mW of data switching
 (67,300 cells, about 1 fF each, activity 0.15) and about 2.7 mW of leakage, and we carry 20 mW to leave
 room. At the typical corner, where the power and IR checks run, 72 mW at 0.70 V is 103 mA, and 2% is
@@ -561,31 +573,36 @@ Clock tree
 
 ``clk`` enters at the north centre. The tree follows the data flow, with a trunk down the spine and
 branches east and west to the lanes, the peeling engine and the repair unit. Every unit sits behind its
-own clock gates, so idle units (peeling during min-sum, repair in most windows) stop their clocks. The
-target skew is 30 ps, and we expect an insertion delay of 150 to 200 ps at SS (an estimate until CTS). The
-SRAM clock pins join the register tree after CTS, each through a buffer of its own at the level of the
-nearby leaf buffers, so they are not balanced on a separate macro tree and their latency follows the flops
-that drive them. Setup and hold at the macro pins
-are then checked with propagated clocks.
+own clock gates, so idle units (peeling during min-sum, repair in most windows) stop their clocks, and
+every memory clock pin sits behind a gate of its own (see Units and memories). The target skew is 30 ps,
+and we expect an insertion delay of 150 to 200 ps at SS (an estimate until CTS). The memory clock gates
+join the register tree after CTS at the level of the nearby leaf buffers, so the memories are not balanced
+on a separate macro tree and their latency follows the flops that drive them. Setup and hold at the macro
+pins are then checked with propagated clocks.
 
 The clock tree stage runs in this order:
 
-1. ``flow/cts_pre.tcl`` takes the 31 SRAM clock pins (``clk`` of each single-port macro, ``rclk`` and
-   ``wclk`` of each regfile) off their nets and sets the clock wire estimate to M5 (19 ohm/um against the
-   platform's 51), where the tree is routed.
-2. The tree builder builds ``clk`` and ``ring_clk`` from LVT ``BUFx12``, ``BUFx8`` and ``BUFx4`` buffers.
-3. ``flow/cts_post.tcl`` finds the nearest leaf buffer of each SRAM clock pin's own clock net, never
-   across a clock gate, and hangs the pin on a ``BUFx12`` of its own beside the macro, fed from the net
-   that feeds that leaf buffer. The macro keeps its clock and takes the latency of the flops around it. A
-   clock pin of 25 fF hung directly on a leaf net took that leaf's clock slew to 68.5 ps at the typical
-   corner in the first whole sign-off run, over the 60 ps limit (``runs/first_signoff.rst``).
+1. ``flow/cts_pre.tcl`` takes the clock pins of the 31 memory clock gates (one for ``clk`` of each
+   single-port macro, one each for ``rclk`` and ``wclk`` of each regfile) off their nets, makes each gate
+   an ``ICGx8DC``, and sets the clock wire estimate to M5 (19 ohm/um against the platform's 51), where the
+   tree is routed.
+2. The tree builder builds ``clk`` and ``ring_clk`` from LVT ``BUFx12``, ``BUFx8`` and ``BUFx4`` buffers,
+   in clusters of up to 30 sinks within 80 um, and adds no dummy loads. Release 1.0 used clusters of 20
+   within 50 um and 934 dummy loads, and its tree drew 7.6 mW and the dummy loads 0.8 mW on the workload.
+3. ``flow/cts_post.tcl`` finds the nearest leaf buffer of each memory clock gate's own clock net, never
+   across another clock gate, hangs the gate on the net that feeds that leaf buffer and places it beside
+   the memory's clock pin. The memory then takes the latency of the flops around it. The ``ICGx8DC``
+   drives the 25 fF pin with about 30 ps of slew at the typical corner, where an ``ICGx1`` would give about
+   90 ps, over the 60 ps limit, and it is about 10 ps faster than the ``BUFx12`` that stood in its place in
+   release 1.0 (``runs/power_recovery.rst``).
 4. ``flow/scan_restitch.tcl`` stitches each chain again leaf by leaf (see Scan chains).
 5. The constraints are read again with the tree marked built, so the port budgets count from the mean
-   clock arrival, and timing is repaired at the slow and fast corners together with a hold margin of
-   10 ps. Hold is repaired in two steps, because repair uses one delay cell for every endpoint. First the
-   ``HB4xp67`` delay cell (about 58 ps at FF and 163 ps at SS) goes wherever 60 ps of setup stay beside
-   it, which covers the scan links, then ``BUFx2`` repairs the rest, mostly SRAM inputs on long paths.
-   Every scan port that no longer meets a buffer of its own then gets one (``flow/scan_ports.tcl``).
+   clock arrival, and timing is repaired at the slow and fast corners together, setup to a margin of 30 ps
+   and hold to a margin of 10 ps. Hold is repaired in two steps, because repair uses one delay cell for
+   every endpoint. First the ``HB4xp67`` delay cell (about 58 ps at FF and 163 ps at SS) goes wherever
+   60 ps of setup stay beside it, which covers the scan links, then ``BUFx2`` repairs the rest, mostly SRAM
+   inputs on long paths. Every scan port that no longer meets a buffer of its own then gets one
+   (``flow/scan_ports.tcl``).
 6. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
 
 Flat timing of the four blocks in the controller needs 6 ps of hold in each block (see Timing budget),

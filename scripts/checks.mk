@@ -6,10 +6,11 @@ CHECKS_ROUTED ?= $(RESULTS)/5_2_route.odb
 CHECKS_ROUTE_LOG ?= $(BUILD)/logs/asap7/colusa_bpd/base/5_2_route.log
 CHECKS_DRC ?= $(BUILD)/reports/asap7/colusa_bpd/base/5_route_drc.rpt
 CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_POWER_RUN ?= build/signoff/colusa_bpd
 OPENROAD_PYTHON := openroad -python -exit -no_splash
 
 .PHONY: checks checks-selftest check-xcheck check-slvt check-utilization check-sram check-pin-access \
-  check-clock-report drc-summary
+  check-clock-report drc-summary power-breakdown
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -43,6 +44,11 @@ check-clock-report:
 	@mkdir -p $(CHECKS_BUILD)
 	$(OPENROAD_PYTHON) scripts/clock_report.py -- --odb $(CHECKS_ODB) --sdc $(CHECKS_SDC) --log $(CHECKS_BUILD)/clock_report
 
+# Power of the whole sign-off run by kind of cell, unit and register group (a report)
+power-breakdown:
+	$(OPENROAD_PYTHON) scripts/power_breakdown.py -- --odb $(CHECKS_ODB) --power $(CHECKS_POWER_RUN)/power \
+	  --report $(CHECKS_POWER_RUN)/report.json --limits signoff/colusa_bpd.limits.toml $(if $(POWER_OUT),--out $(POWER_OUT))
+
 checks-selftest:
 	@status=0; \
 	tests/checks/xcheck/run.sh || status=1; \
@@ -52,4 +58,6 @@ checks-selftest:
 	tests/checks/pin_access/run.sh $(CHECKS_ROUTED) $(CHECKS_ROUTE_LOG) $(CHECKS_DRC) || status=1; \
 	tests/checks/clock_report/run.sh $(CHECKS_ODB) $(CHECKS_SDC) || status=1; \
 	tests/checks/drc_summary/run.sh $(CHECKS_ROUTED) $(CHECKS_DRC) || status=1; \
+	tests/checks/power_breakdown/run.sh $(CHECKS_ODB) $(CHECKS_POWER_RUN)/power $(CHECKS_POWER_RUN)/report.json \
+	  signoff/colusa_bpd.limits.toml || status=1; \
 	exit $$status
