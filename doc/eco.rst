@@ -8,6 +8,10 @@ The RTL, model, bench, cases and specification of the revision are ``eco/change_
 ``make eco-tree`` applies to a copy of the repository in ``build/eco/tree``. The revision's plan and
 interface (in that copy) give the rule, its timing and its review.
 
+The figures in this document are release 1.0's, from the change order on release 1.0's base. Release 1.1
+changes the base's clocking (``runs/power_recovery.rst``), and the patch has been brought up to date for it,
+but the ECO has not yet been run on the 1.1 base.
+
 How the ECO is made
 ===================
 

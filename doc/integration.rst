@@ -196,10 +196,33 @@ Power and IR drop
 =================
 
 Power is measured on the testbench's workload (``+test=workload``) on the final netlist at the typical
-corner (0.70 V), with extracted parasitics. The memories count only with the power that their Liberty
-views give and the requirements' estimates, which the limits add to each instance (2 mW for each 64-word
-macro, 3 mW for the 128- and 256-word ones and 5 mW for the 2048x39, 52 mW in all). The figure is
-therefore an estimate, and it leaves out glitches.
+corner (0.70 V), with extracted parasitics, and it leaves out glitches. The figure has two parts that rest
+on the memories' placeholder views and so are estimates. The limits add the requirements' estimates to
+each memory instance (2 mW for each 64-word macro, 3 mW for the 128- and 256-word ones and 5 mW for the
+2048x39, 52 mW in all). On top of that the kit's memory views charge their own internal power, almost all
+of it 1.345 pJ for every edge on a memory clock pin. A real memory draws little with its select low, and
+in release 1.1 every memory clock is gated by the memory's select, so this part follows the workload's
+accesses.
+
+The split of the workload power, by the sign-off power check's ``power/instances.tsv``:
+
+=========================================== =================== =====================
+part                                        release 1.0 (mW)    1.1 working build
+                                                                (mW, not released)
+=========================================== =================== =====================
+memories, the requirements' estimates       52.0                52.0
+memories, the kit's views' internal power   86.3                17.2
+clock tree buffers and inverters            7.6                 4.6
+clock tree dummy loads                      0.8                 0
+flops                                       6.9                 6.3
+logic, clock gates, hold and delay cells    2.8                 2.6
+total                                       156.4               82.6
+=========================================== =================== =====================
+
+Release 1.0 (commit 22da0bb) is the released figure, so the controller's budget for four decoders is
+626 mW on this workload. The 1.1 column comes from the working build of release 1.1 (run G in
+``runs/power_recovery.rst``, ``runs/power_breakdown_1_1.rst``), which meets the 120 mW goal but misses
+two other targets and is not released; its four copies would draw 330 mW.
 
 The static drop limit of 2% per rail covers the whole path from the controller's supply down to the
 cells, and the drops of the two levels add. The block's own drop is measured at that power with ideal
@@ -238,8 +261,9 @@ changed, its slack before and after, and the result of its sign-off run.
 Open items and what the passes rest on
 ======================================
 
-Four misses stand in ``signoff/pending``. Three come from the upright check-list RAM (see `Outline`_), and
-one is the sign-off command's undecided equivalence of the change-order revision.
+Five misses stand in ``signoff/pending``. Three come from the upright check-list RAM (see `Outline`_), one
+is the sign-off command's undecided equivalence of the change-order revision, and one is that revision's
+workload power, measured only on release 1.0's base.
 
 ===================================== =============================================================
 key                                   miss
@@ -251,9 +275,12 @@ key                                   miss
 ``colusa_bpd_eco:equiv:registers``    ``tool:`` 32 next states of ``u_repair.solution`` left
                                       undecided against the revision's synthesized netlist; our miter
                                       proof (``make eco-prove``) passes (``doc/eco.rst``)
+``colusa_bpd_eco:goals:power_mw``     156.4 mW against the 120 mW goal, on release 1.0's base; not
+                                      yet rebuilt on the 1.1 base
 ===================================== =============================================================
 
-Neither revision is signed off. Releases are named by commit, and release 1.0 is commit 22da0bb. Under the
+Neither revision is signed off. Releases are named by commit, and release 1.0 is commit 22da0bb. Release
+1.1's working build also fails on clock slew and on the 6 ps hold goal (``runs/power_recovery.rst``). Under the
 release bars both revisions fail on these open items (``runs/release_check.rst``, ``runs/release_1_0.rst``).
 
 The sign-off passes rest on the following, as the sign-off command notes them:

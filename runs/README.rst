@@ -31,6 +31,14 @@ final base (96a505b)    GDS, whole sign-off run     +50.9     0        +6.7     
 change-order ECO        GDS, whole sign-off run     +32.3     0        +6.8        n/a        0       19,358       67,187  eco_signoff
 release 1.0 base        clean rebuild, sign-off     +50.9     0        +6.7        0          0       19,327       66,952  release_1_0
 release 1.0 ECO         clean rebuild, sign-off     +32.3     0        +6.8        n/a        0       19,358       67,187  release_1_0
+1.1 trial A             clock tree                  +7.9      0        +9.9        n/a        n/a     n/a          n/a     power_recovery
+1.1 trial B             clock tree                  +11.9     0        +9.8        n/a        n/a     n/a          n/a     power_recovery
+1.1 trial C             clock tree                  +12.4     0        +10.0       n/a        n/a     n/a          n/a     power_recovery
+1.1 trial D             global route                +35.3     0        n/a         0          n/a     n/a          n/a     power_recovery
+1.1 run E               global route                +35.0     0        n/a         0          n/a     n/a          n/a     power_recovery
+1.1 run F               clock tree                  +37.4     0        +9.8        n/a        n/a     n/a          n/a     power_recovery
+1.1 run G               global route                +44.9     0        n/a         0          n/a     n/a          n/a     power_recovery
+1.1 run G final         GDS, whole sign-off run     +59.2     0        +2.0        0          0       19,147       65,776  power_recovery
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -51,7 +59,10 @@ counted, and its hold is the extracted figure it started from. The delay-cell ho
 script's slack with its own extraction, and the router's markers when it gave up. The final base is full
 pass 7 with the hold stage of threshold-voltage swaps, and the change-order ECO is the revision on it after
 its setup swaps; both give the sign-off command's slack. The two release 1.0 rows are both revisions rebuilt from a clean checkout of commit
-22da0bb; their databases equal the final base's and the change-order ECO's byte for byte.
+22da0bb; their databases equal the final base's and the change-order ECO's byte for byte. The 1.1 rows are the power recovery's trials:
+at the clock tree they give the slack after the tree's repair with placement parasitics, and at global
+route the flow's slack after its repair there. Run G's final row gives the sign-off command's slack, the
+router's markers once it converged, and standard cells (fill and taps left out, 10,095 um2) and macros.
 
 Report excerpts kept here: ``release_1_0.rst`` and ``release_1_0_report.txt`` (the release rebuild, both verdicts and the release bars), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off

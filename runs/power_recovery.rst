@@ -1,0 +1,207 @@
+=====================================
+Power recovery for release 1.1
+=====================================
+
+Release 1.0 (commit 22da0bb) draws 156.4 mW on the workload at the typical corner, by the sign-off power
+check of its rebuild from a clean checkout. The controller carries four of these decoders, and the
+limits now hold a goal of at most 120 mW. This record splits release 1.0's figure, names the shares that
+the design decides, and follows each fix from the clock tree or global routing to the full run.
+
+Where release 1.0's power goes
+==============================
+
+The split below is the sign-off power check's own, from ``power/instances.tsv`` of release 1.0's rebuild
+(whole ``signoff run`` of commit 22da0bb). The command adds the specification's memory estimates
+(``power.macro_mw``) to each memory instance on top of its Liberty power.
+
+============================================================= ==========
+part                                                          power (mW)
+============================================================= ==========
+memories, the specification's estimates (``power.macro_mw``)  52.0
+memories, the kit's views' own internal power                 86.3
+clock tree buffers and inverters                              7.6
+clock tree dummy loads (934)                                  0.8
+flops (13,689)                                                6.9
+logic, clock gates, hold and delay cells                      2.8
+total                                                         156.4
+============================================================= ==========
+
+The split by unit and by register group that ``scripts/power_breakdown.py`` writes from a sign-off run was
+not made for release 1.0: its rebuild on this machine was ended by memory exhaustion in detailed routing
+(the kernel stopped the router at 31 GB while another job grew), and the router's time went to release 1.1.
+The same split of release 1.1 is below.
+
+The memory views' power sits almost all on their clock pins: 1.345 pJ for every clock edge, whether or not
+the memory is selected, and every memory clock pin toggled in every cycle. On the workload the banks' read
+enable is high in 28% of the cycles and their write enable in 25%, the message RAMs are selected in 6.9%
+and the schedule RAMs in 11%. The specification's estimates are fixed figures, and the workload decides
+how often the selects are high. The three largest shares that the design decides are therefore:
+
+1. the memories' clock edges in cycles that do not access them (most of the 86.3 mW),
+2. the clock tree, its 934 dummy loads included (8.4 mW),
+3. the flops' clock pins, 4,835 of them on the free clock (most of the 6.9 mW).
+
+Logic, clock gates and hold cells share the remaining 2.8 mW.
+
+Memory clocks
+=============
+
+Each memory wrapper now gates its macro's clock through ``bpd_clock_gate``, enabled by the macro's select
+(``ce``, or ``ren`` and ``wen`` for a regfile's two clocks), so a memory sees a clock edge only in a cycle
+that accesses it. The testbench passes unchanged (16 of 16 items), since a memory with its select low keeps
+its output in the models as in the specification. The change was broken on purpose before it went in, and
+its findings are rows G1 onwards of ``doc/design_review.rst``.
+
+In the flow the 31 memory clock gates are taken off the clock net before the tree is built and hung on the
+register tree after it (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``), where release 1.0 hung a ``BUFx12``
+beside each memory clock pin. Judged at the clock tree, with placement parasitics:
+
+===== ============================= ================ ============ =============== =============
+trial gate and its place            memory clock     memory pin   worst gate      setup after
+                                    against 1.0 (ps) slew, SS     clock pin slew, the tree's
+                                                     (ps)         TT (ps)         repair (ps)
+===== ============================= ================ ============ =============== =============
+1.0   (``BUFx12`` beside the pin)   0                28.6         (no gate)       +45.2
+A     ``ICGx4`` beside the pin      +18 to +22       63           not measured    +7.9
+B     ``ICGx8DC`` beside the pin    -11 (-30 to +7)  35.6         95.9            +11.9
+F     ``ICGx8DC`` beside the leaf   not measured     up to 113.7  81.0            +37.4
+      buffer
+G     ``BUFx12``, then ``ICGx8DC``, +34 (+18 to +47) 34.7         13.5            +41.2
+      both beside the pin
+===== ============================= ================ ============ =============== =============
+
+The ``ICGx4`` clocked the memories about 20 ps late with twice the slew, and the counter regfile's read
+into the peeling count fell to +7.9 ps. The ``ICGx8DC`` is faster than the buffer it replaces, but its
+6 fF clock pin, hung on a branch that the tree builder had sized without it, took 22 of the 31 gate clock
+pins over the 60 ps limit at the typical corner (B's arrival and pin slew were read on trial C, which has
+the same gates, and the gate slew on run E). Moving the gate to the leaf buffer (F) left 19 over the limit
+and put 114 ps on the check-list RAM's pin, 62 um away. In G each gate is fed through a ``BUFx12`` of its
+own from the branch, so the branch carries exactly release 1.0's load. The memories are then clocked about
+34 ps later than in release 1.0, so 210 hold cells sit at memory inputs after the tree against 121, and the
+enables get that much more time to reach their gates. The +11.9 ps of trial B is the counter read path,
+which synthesis of the new RTL mapped about 70 ps slower than in release 1.0 (the logic of that cone is
+unchanged). From trial D on, setup is repaired to a 30 ps margin.
+
+Clock tree
+==========
+
+Release 1.0's tree had 1,927 buffers and 934 dummy loads. The tree builder chose clusters of 20 sinks
+within 50 um, about 10 flops a leaf buffer, and the dummy loads only evened out the leaves' loads. Trial C
+asks for clusters of up to 30 sinks within 80 um and no dummy loads. With the static power of OpenSTA at
+the typical corner and the same default activity for both (every clock toggling in every cycle, so the
+figures compare trees and are not the workload's power):
+
+=========================== ================ ============ ============ ==============
+tree at the clock tree step clock buffers    buffer power dummy loads  worst clock
+                                             (mW)         (mW)         slew, TT (ps)
+=========================== ================ ============ ============ ==============
+release 1.0                 1,927            11.05        1.00         38.3
+trial B (memory gates)      1,927            10.62        1.06         39.9
+trial C (B, new clusters)   1,497            7.41         0            43.4
+=========================== ================ ============ ============ ==============
+
+Trial C also needed fewer hold cells after the tree (2,312 against 2,527 in B, by the repair's own count), since fewer scan links
+cross leaves (1,742 against 2,131), and its setup was +12.4 ps. It was kept.
+
+Hold cells in scan links
+========================
+
+Release 1.0's final database had 2,448 hold cells outside the SRAM inputs. After the tree of trial C,
+995 hold cells sat in scan links (a chain of hold cells ending on a scan input), 1,166 on functional
+inputs and 75 at SRAM inputs. Trial D stitched each chain's leaves from the latest clock arrival to the
+earliest, so that no link between leaves is captured later than it is launched. The scan-link hold cells
+fell to 430, but the links grew from 40 to 93 mm. At global routing the wire grew from 627,511 to
+706,574 um, and repair then put 1,106 buffers on 407 nets for slew, against 59 in release 1.0. The order was
+dropped, and the chains keep release 1.0's leaf order. The hold cells on functional paths, about 1,100
+after the tree in every trial, come from skew between the free and the gated branches of the tree, and
+were not addressed.
+
+Flops
+=====
+
+4,835 flops sit on the free clock. ``tests/flop_gating/activity.rst`` gives, for each register group on
+the free clock, the share of the workload's cycles in which it changes. Most of the large groups load in
+every cycle (the lanes' pipeline registers), so a gate on their load condition would never close. Five
+groups in the configuration and the controller (463 flops) load in under 3% of the cycles. They now sit
+behind gates whose enable is exactly their load condition, and ``tests/flop_gating/run.sh`` proves each
+module equal to the ungated RTL, with ``scan_en`` held at 0 and free, and fails as it must on a wrong
+enable.
+
+Global routing
+==============
+
+Run E is trial C with the flop gating and setup repair to a 30 ps margin, and run G is E with the memory
+clock buffers, taken to global routing:
+
+============================== ============ ============ ============
+figure                         release 1.0  run E        run G
+============================== ============ ============ ============
+clock buffers (tree builder)   1,927        1,526        1,526
+dummy loads                    934          0            0
+hold cells after the tree      2,493        not counted  2,443
+setup after global route (ps)  +18.4        +35.0        +44.9
+overflow                       0            0            0
+wire length (um)               627,511      619,413      620,986
+slew repairs at global route   59 buffers   40 buffers   35 buffers
+============================== ============ ============ ============
+
+Hold cells are counted in the clock tree database. Release 1.0 and run G also carry 31 memory clock
+buffers each, beside the tree builder's. Run G went on to detailed routing.
+
+Full run
+========
+
+Run G went through detailed routing (0 markers after seven iterations), the hold stage and the
+finish steps, and the whole ``signoff run`` judged it (25 checks passed). Its verdict is SIGNOFF FAIL on
+three checks:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 464 s
+           fail slew/func/TT: 85.554 ps (at most 60), u_array.u_xbar_wr.entry_q[73]$_DFF_P_/CLK; 6 of 13689 pins over
+   PASS  power        4 of 4 items passed, 664 s
+   PASS  ir           2 of 2 items passed, 862 s
+   FAIL  goals        2 of 4 items passed, 0 s
+           fail hold_slack_ns: 0.001993 (at least 0.006)
+           fail die_area_um2: 41024 (at most 36900) [open: ...]
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 82.611, recorded as 156.39 (within 3.13)
+   SIGNOFF FAIL colusa_bpd (not signed off): 25 passed; failed: clocks, goals, record
+
+================================ ============== ==============
+figure                           release 1.0    run G
+================================ ============== ==============
+power on the workload (mW)       156.4          82.6
+memories, Liberty power (mW)     86.3           17.2
+clock buffers and inverters (mW) 7.6 and 0.8    4.55
+flops (mW)                       6.9            6.30
+setup at SS (ps)                 +50.9          +59.2
+hold at FF (ps)                  +6.65          +1.99
+static IR drop                   1.07%          0.51%
+worst clock slew at TT (ps)      36.2           85.6
+cells in the final database      66,952         65,776
+hold cells at SRAM inputs        124            210
+other hold cells                 2,448          2,336
+================================ ============== ==============
+
+The power goal of 120 mW is met with 37 mW to spare, and ``runs/power_breakdown_1_1.rst`` splits the
+82.6 mW. The specification's memory estimates are now 63% of it. The flops on the free clock (4,266 of
+13,689) draw 5.6 of the flops' 6.3 mW, and the largest of their groups are the lanes' pipeline registers,
+which load in every cycle. The record check fails only because ``runs/signoff.csv`` still holds release
+1.0's figure, which a ``--record`` run renews.
+
+Two targets of release 1.0 are missed, so this layout is not a release candidate:
+
+- Clock slew. Six register clock pins see up to 85.6 ps at the typical corner, where the placement
+  estimate after the tree gave at most 47.9 ps. The cause is the clusters of up to 80 um: a routed leaf
+  net of that span carries the slew over the limit. The next run returns the cluster diameter to 50 um
+  and keeps 30 sinks and no dummy loads.
+- Hold at FF. The hold stage left the check-list RAM's ``wd_in[33]`` at +2.0 ps against the 6 ps goal
+  (from -8.7 ps; 14 threshold-voltage swaps for 91 endpoints). The memories are clocked 34 ps later than
+  in release 1.0, and the tree's hold repair, judged with estimated parasitics, leaves SRAM inputs up to
+  16 ps short once extracted (``doc/plan.rst``, Clock tree). The next run repairs hold at memory inputs to
+  a larger margin after the tree.
+
+Not done in this run: the cause of the worst setup path on the 1.1 layout against the floorplan, our own
+checks (scan shift, four-state, SLVT share, pin access, clock report) on the final database, and the
+change order on the 1.1 base.

@@ -7,23 +7,46 @@ leaves unconverged by GF(2) elimination, and returns one correction bit per faul
 stream. The graph and its lane schedule are loaded over a 100 MHz register ring. The block is one flat
 level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![Layout](runs/colusa_bpd.png)
+![Layout](runs/colusa_bpd_1_1.png)
 
-The picture is the final base database (full pass 7 with the hold stage, `runs/final_signoff.rst`); release
-1.0 rebuilt the same database byte for byte.
+The picture is the final base database of release 1.1's working build (run G, flow of commit 6d65018,
+`runs/power_recovery.rst`). Release 1.0's is `runs/colusa_bpd.png`.
 
-**State: release 1.0 (commit 22da0bb). The design is not signed off.** From a clean checkout of
-that commit with an empty build folder, `make signoff` rebuilt both revisions to GDS in 4 h 56 min and ran both
-whole sign-off runs and our own checks (`runs/release_1_0.rst`, `runs/release_1_0_report.txt`). The rebuilt
-databases and netlists equal the earlier ones byte for byte, and the GDS files differ only in their date
-fields. Both whole runs end SIGNOFF OPEN with 26 checks passed, on listed misses only: the base on `goals`
-(die area 41,024 um2 against the 36,900 um2 goal); the change-order revision on the same `goals` item and on
-`equiv`, where the command leaves 32 `u_repair.solution` next states undecided (a `tool:` row, with our
-miter proof standing in). Under the release bars (`signoff run --release`, nothing may be open) both
-revisions end SIGNOFF FAIL on those same items. The base layout comes from the flow of commit 96a505b, and
-commit 22da0bb changes no flow input after it.
+**State: release 1.1 is in progress and release 1.0 (commit 22da0bb) is the last release. The design is not
+signed off.** Release 1.1 brings the block's workload power down at the same function, outline and targets.
+Release 1.0 draws 156.4 mW on the workload at the typical corner, over the new 120 mW goal, and 86.3 mW of it
+is the kit's placeholder memory views charging every clock edge on memory clock pins that toggled in every
+cycle. In 1.1 every memory clock is gated by the memory's select, the clock tree is built in larger clusters
+without dummy loads, and five idle register groups are gated (`runs/power_recovery.rst`, reviewed in
+`doc/design_review.rst`, rows G1 to G14). Its working build (run G) draws 82.6 mW, under the goal, but its
+whole `signoff run` ends SIGNOFF FAIL: six register clock pins see 85.6 ps of slew against 60 ps, and hold at
+FF is +2.0 ps against the 6 ps goal. Release 1.1 has not been rebuilt from a clean checkout, and the change
+order has not been applied to its base.
 
-## Targets and results
+## Release 1.1 in progress
+
+Figures from the whole `signoff run` of the working build (run G, flow of commit 6d65018) and our own
+power split (`runs/power_breakdown_1_1.rst`). Targets that did not move from release 1.0 are in the next
+section.
+
+| target | specification | release 1.0 | 1.1 working build | where |
+|---|---|---|---|---|
+| power on the workload, TT | at most 120 mW (goal) | 156.4 mW | **82.6 mW, met** | `signoff run` (power, goals) |
+| memory views' own power | (estimate) | 86.3 mW | 17.2 mW | `scripts/power_breakdown.py` |
+| clock tree | (reported) | 7.6 mW, 0.8 mW in 934 dummy loads | 4.6 mW, no dummy loads | `scripts/power_breakdown.py` |
+| setup at SS | 1.0 GHz | +50.9 ps | +59.2 ps | `signoff run` (slack) |
+| hold at FF | 6 ps goal | +6.65 ps | **+1.99 ps, missed** (check-list RAM `wd_in[33]`) | `signoff run` (slack, goals) |
+| clock slew at TT | at most 60 ps | 36.2 ps | **85.6 ps, missed** (6 register clock pins) | `signoff run` (clocks) |
+| static IR drop | at most 2% | 1.07% | 0.51% | `signoff run` (ir) |
+| routing, LVS, DRC draw | no violation | none | none | `signoff run` |
+| bench, gate-level runs, mutants, coverage | as in release 1.0 | pass | pass (mutants 28 of 30, 15 of 20 in control; `tb/README.rst`) | `signoff run` |
+| cells in the final database | (estimate) | 66,952 | 65,776 | `scripts/unit_cells.py` |
+
+The `record` check also fails, because `runs/signoff.csv` still holds release 1.0's power; a `--record`
+run renews it. Our own checks (scan shift, four-state, SLVT share, pin access, clock report) have not been
+run on this layout.
+
+## Targets and results of release 1.0
 
 Figures are from release 1.0's rebuild (commit 22da0bb, `runs/release_1_0.rst`), whose whole `signoff run`
 gave the same figures as the run on the working build (`runs/final_signoff.rst`, `runs/final_signoff_report.txt`,
@@ -87,18 +110,26 @@ A release is named by its commit, because a clone of main carries no tags.
 | release | commit | state | record |
 |---|---|---|---|
 | 1.0 | 22da0bb | both revisions SIGNOFF OPEN on listed misses, not signed off | `runs/release_1_0.rst` |
+| 1.1 | not yet | in progress: working build SIGNOFF FAIL on clock slew and hold | `runs/power_recovery.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration notes (`doc/integration.rst`),
 the review table (`doc/design_review.rst`), the reference model, the whole RTL at full size, the twelve-run bench,
 coverage and mutants above their bars, both SDC modes, scan (swap after the floorplan, 16 chains stitched after
-global placement and again by clock leaf after the tree, port buffers), the clock trees with the SRAM clock pins
-on buffers fed from the register tree, the flow to a routed and streamed layout that `make` rebuilds, and the
+global placement and again by clock leaf after the tree, port buffers), the clock trees with the memory clock
+gates fed from the register tree, the flow to a routed and streamed layout that `make` rebuilds, and the
 6 ps hold margin, repaired on the extracted layout (`runs/hold_eco.rst`). `make handoff` writes both revisions'
 hand-off views (`build/flow/handoff/base` and `build/flow/handoff/eco`), one session for each corner's model.
 
 Open:
+- Release 1.1 (`runs/power_recovery.rst`): the clock slew of the 80 um clusters and the hold at the check-list
+  RAM's inputs, each with the fix that the next run carries; the rebuild from a clean checkout and the change
+  order on the 1.1 base; the cause of the worst setup path read against the floorplan on the 1.1 layout; release
+  1.0's split of power by unit, which its rebuild here did not reach (the router was ended by memory
+  exhaustion). The hold cells on functional paths (about 1,200) come from skew between the free and the gated
+  branches of the tree and were not addressed; ordering scan leaves by clock arrival removed 565 scan-link
+  hold cells but cost 1,106 slew buffers and was dropped.
 - Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height.
   Turned, it has no legal access to 35 of its signal pins (among them `wd_in[0]`, `addr_in[0]`, `addr_in[8]`
   and `ce_in`), which lie 24 nm from the end of a 96 nm supply strip on M4 in its LEF, so no choice of
@@ -127,7 +158,7 @@ Open:
   attempt's markers through its second one; sign-off's routing check finds the layout clean.
 
 What the passes rest on, in the sign-off command's own notes: the memories are black boxes taken as their LEF
-pins in DRC and LVS, with typical-only timing views (paths through them are estimates) and their stated power;
+pins in DRC and LVS, with typical-only timing views (paths through them are estimates), and their power is their placeholder Liberty power plus the specification's estimates;
 ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted; the
 DRC deck runs on 87 of the die's 432 windows a draw, and markers in the rules that stock blocks also break are not
 judged; the routing check holds the clock nets to the LEF's spacing, not to their double-spacing rule; rtl and
@@ -181,6 +212,7 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` alone |
 | `make checks-selftest`, `make check-scan-selftest` | the bad-input tests of our own checks |
 | `make drc-summary` | the router's markers by rule, layer and place |
+| `make power-breakdown` | the whole sign-off run's power by kind of cell, unit and register group (`scripts/power_breakdown.py`) |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make eco-tree` | a copy of the tracked files with `eco/change_order.patch` applied, in `build/eco/tree` |
 | `make eco` | the change-order revision: synthesis of the tree, the ECO on the base database, setup swaps, finish and GDS |
