@@ -33,7 +33,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/colusa_bpd_func.sdc flo
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/floorplan_post.tcl \
   flow/scan_swap.tcl flow/check_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_ports.tcl flow/check_placement.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_ports.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/memory_inputs.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
@@ -70,14 +70,16 @@ route: grt
 	  $(call ORFS_CALL,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Hold repair on the routed database with extracted parasitics (flow/hold_eco.tcl). It reads the router's
-# 5_3_fillcell.odb, and its result replaces 5_route.odb for the finish steps.
+# 5_3_fillcell.odb, and its result replaces 5_route.odb and 5_route.sdc (without the hold margin at memory
+# inputs) for the finish steps.
 hold: route
-	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl -- \
+	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl flow/memory_inputs.tcl -- \
 	  $(MAKE) --no-print-directory hold-eco
 
 hold-eco:
 	$(call ORFS_CALL,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold
 	cp $(RESULTS)/5_4_hold.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_hold.sdc $(RESULTS)/5_route.sdc
 
 # Final database and netlist, then the GDS
 finish: hold

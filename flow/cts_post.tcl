@@ -125,6 +125,19 @@ source $::env(COLUSA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold margin at memory inputs
+# Repair judges hold with estimated parasitics. On the extracted layout the memory inputs keep less than that:
+# in run G the check-list RAM's wd_in[33] was repaired to +10 ps after the tree and global routing and read
+# -8.7 ps once routed, since the memories' clock runs through a buffer and a clock gate on a wire of its own
+# (runs/power_recovery.rst). A minimum delay of MEMORY_HOLD_MARGIN on every memory input pin but the clocks
+# adds that much to the hold requirement there, for this repair and for the one after global routing, which
+# reads it from 4_cts.sdc. flow/hold_eco.tcl takes it off before it judges the 6 ps goal; sign-off reads the
+# constraints/ files, never these.
+source [file join [file dirname [info script]] memory_inputs.tcl]
+set memory_inputs [memory_input_pins]
+set_min_delay $::env(MEMORY_HOLD_MARGIN) -to $memory_inputs
+puts "Hold margin: $::env(MEMORY_HOLD_MARGIN) ps more at [llength $memory_inputs] memory input pins"
+
 # Repair at the slow and fast corners together
 repair_timing_helper -setup
 

@@ -21,6 +21,11 @@ set ::clock_tree_built 1
 source $::env(COLUSA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The hold margin at memory inputs that flow/cts_post.tcl put into the flow's constraints served the repairs
+# before routing; the goal here is the plain hold requirement, as sign-off judges it.
+source [file join [file dirname [info script]] memory_inputs.tcl]
+unset_path_exceptions -hold -to [memory_input_pins]
+
 set db [ord::get_db]
 
 # Endpoints under the target plus 4 ps are repaired to the target plus a 2 ps guard for the pin
@@ -122,3 +127,4 @@ puts "Hold ECO: [llength $swaps] cells swapped for [llength $found] endpoints,\
 puts [format "Hold ECO: after, setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_hold.sdc
