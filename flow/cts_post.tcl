@@ -145,12 +145,14 @@ repair_timing_helper -setup
 # hold cell for every endpoint, and with them freed it takes HB4xp67, which adds about 58 ps at the fast
 # corner and 163 ps at the slow one however small the miss. On the scan links that is cheap, but on SRAM
 # inputs it left 5 ps of setup at global routing (runs/restitch_signoff.rst). So HB4xp67 goes only where
-# setup keeps 60 ps beside it, and BUFx2 repairs the rest.
+# setup keeps 60 ps beside it, and BUFx2 repairs the rest where setup keeps the 30 ps that setup repair aims at.
+# Hold repair sets the worst setup path: in run G it was a counter regfile write address carrying an HB4xp67 that
+# the first step had placed with 60 ps of setup left (runs/power_recovery.rst).
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_L */HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 60 -verbose
 set_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Every scan port still meets a buffer after repair (flow/scan_ports.tcl)
 source [file join [file dirname [info script]] scan_ports.tcl]
