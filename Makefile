@@ -160,7 +160,7 @@ ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
 
-.PHONY: eco eco-synth eco-apply eco-setup eco-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
+.PHONY: eco eco-synth eco-apply eco-apply-run eco-setup eco-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
   signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
@@ -174,8 +174,27 @@ eco-synth: eco-tree
 eco-apply: finish eco-synth
 	@$(STAGE) eco-apply $(ECO_RESULTS)/5_route.odb $(STAMP_DIR)/finish.key $(STAMP_DIR)/eco-synth.key \
 	  eco/apply_change.tcl eco/logic_patch.py -- \
-	  $(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/apply_change.tcl \
-	  RUN_LOG_NAME_STEM=5_eco ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb
+	  $(MAKE) --no-print-directory eco-apply-run
+
+# Each attempt starts from the base's final database. An attempt whose router stopped on pins without access
+# points names their nets in eco_access_nets.txt and fails; the next attempt clears those nets' wires before its
+# router starts, so the result comes from a single router run. The stopped attempts' logs are kept.
+ECO_ACCESS_NETS := $(ECO_RESULTS)/eco_access_nets.txt
+ECO_LOGS := $(BUILD)/logs/asap7/colusa_bpd/$(ECO_VARIANT)
+eco-apply-run:
+	@mkdir -p $(ECO_RESULTS) && rm -f $(ECO_ACCESS_NETS) $(ECO_LOGS)/5_eco_stopped_*.log
+	@for attempt in 1 2 3; do \
+	  before=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  if $(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/apply_change.tcl \
+	       RUN_LOG_NAME_STEM=5_eco ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb; then \
+	    echo "ECO: attempt $$attempt routed"; exit 0; \
+	  fi; \
+	  after=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  if [ "$$after" -le "$$before" ]; then echo "ECO: attempt $$attempt failed"; exit 1; fi; \
+	  cp $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_stopped_$$attempt.log; \
+	  echo "ECO: attempt $$attempt stopped on pins without access points; $$after nets lose their wires in the next"; \
+	done; \
+	echo "ECO: the router stopped on pins without access points in three attempts"; exit 1
 
 # Setup repair of the revision by threshold-voltage swaps (eco/setup_swaps.tcl). It reads a copy of the
 # routed ECO taken once for each run of eco-apply, and its result replaces 5_route.odb for the finish steps.

@@ -356,6 +356,18 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $neighbours cells beside the new ones"
 
+# Nets named by an earlier attempt whose router stopped on a pin without an access point (see below) lose their
+# wires as well, before this attempt's router starts
+set access_nets_file $::env(RESULTS_DIR)/eco_access_nets.txt
+set access_nets {}
+if {[file exists $access_nets_file]} {
+  set file [open $access_nets_file]
+  set access_nets [split [string trim [read $file]] "\n"]
+  close $file
+  puts "ECO: [llength $access_nets] nets from earlier attempts lose their wires before the router starts"
+  lappend ::changed_nets {*}$access_nets
+}
+
 # Routing of the nets whose pins changed
 set rerouted 0
 foreach name [lsort -unique $::changed_nets] {
@@ -368,15 +380,13 @@ foreach name [lsort -unique $::changed_nets] {
 }
 puts "ECO: $rerouted nets routed again"
 global_route -end_incremental
-# A pin left without an access point stops the router (DRT-1231), on nets that were not changed. The net of
-# that pin then loses its wires too and the router runs once more, the usual remedy. The error carries only
-# its code, so the pins are read from this run's log.
-set routed 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
-    set routed 1
-    break
-  }
+# A pin left without an access point stops the router (DRT-1231), on nets whose wires were kept. A router run
+# that stopped is no result, and another router run in this session would start from its markers (in release 1.0
+# the second run carried the first run's 1,326 markers to its end). So the nets of those pins are added to
+# eco_access_nets.txt and this attempt fails; the Makefile starts the next attempt from the base database, where
+# those nets lose their wires before the only router run of that attempt. The error carries only its code, so
+# the pins are read from this run's log.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
   set text [read $log]
   close $log
@@ -384,20 +394,18 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   if {![string match *DRT-1231* $message] || ![llength $pins]} {
     error $message
   }
+  set file [open $access_nets_file a]
   foreach {match inst_name pin_name} $pins {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     set net [[$inst findITerm $pin_name] getNet]
-    puts "ECO: no access point on $inst_name/$pin_name, [$net getName] loses its wires"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts "ECO: no access point on $inst_name/$pin_name, [$net getName] loses its wires in the next attempt"
+    puts $file [$net getName]
   }
-}
-if {!$routed} {
-  error "ECO: the router stopped three times on pins without access points"
+  close $file
+  utl::error FLW 937 "the router stopped on [expr {[llength $pins] / 3}] pins without access points"
 }
 
 # Fill
