@@ -10,7 +10,9 @@ interface (in that copy) give the rule, its timing and its review.
 
 The figures in this document are release 1.0's, from the change order on release 1.0's base. Release 1.1
 changes the base's clocking (``runs/power_recovery.rst``), and the patch has been brought up to date for it,
-but the ECO has not yet been run on the 1.1 base.
+but the ECO has not yet been run to its end on the 1.1 base. A trial on the 1.1 working build's run G added
+296 cells, 3 of them registers, and its router was ended at 80% of its first iteration, without having
+stopped on a pin without an access point (``runs/power_recovery.rst``).
 
 How the ECO is made
 ===================
@@ -35,6 +37,12 @@ with ``eco/apply_change.tcl``, and runs the flow's finish and GDS steps on the r
    new cell. Without that, the router met pins crowded by old wires and kept markers that it could not
    clear (``runs/hold_eco.rst``). The router then routes those nets and keeps every other wire. Fill is
    placed again, and wherever a base filler fits back in its old place it keeps its old name.
+5. If the router stops on a pin without an access point (DRT-1231), the attempt ends there, and the nets of
+   the named pins are written to ``eco_access_nets.txt``. ``make eco-apply`` then starts the next attempt,
+   at most three in all, from the base's database, and those nets lose their wires with the others before
+   the attempt's only router run. A router run that stopped gives no result: in release 1.0 the script ran
+   the router a second time in the same session, and that run kept the first run's 1,326 markers to its
+   end. The stopped attempts' logs stay as ``5_eco_stopped_N.log``.
 
 The patch is larger than the plan's estimate of 90 to 125 logic cells. The base's write-data multiplexers
 were merged by synthesis into the bank logic, and their gates cannot be matched one by one with the

@@ -587,8 +587,10 @@ The clock tree stage runs in this order:
    an ``ICGx8DC``, and sets the clock wire estimate to M5 (19 ohm/um against the platform's 51), where the
    tree is routed.
 2. The tree builder builds ``clk`` and ``ring_clk`` from LVT ``BUFx12``, ``BUFx8`` and ``BUFx4`` buffers,
-   in clusters of up to 30 sinks within 80 um, and adds no dummy loads. Release 1.0 used clusters of 20
-   within 50 um and 934 dummy loads, and its tree drew 7.6 mW and the dummy loads 0.8 mW on the workload.
+   in clusters of up to 20 sinks within 50 um, and adds no dummy loads. Release 1.0 used the same clusters
+   and 934 dummy loads, and its tree drew 7.6 mW and the dummy loads 0.8 mW on the workload. Clusters of
+   30 sinks within 80 um (run G of ``runs/power_recovery.rst``) left one leaf net of 30 flops whose far
+   six saw 85.6 ps of slew at TT once routed, over the 60 ps limit.
 3. ``flow/cts_post.tcl`` finds the nearest leaf buffer of each memory clock gate's own clock net, never
    across another clock gate, hangs the gate on the net that feeds that leaf buffer and places it beside
    the memory's clock pin. The memory then takes the latency of the flops around it. The ``ICGx8DC``
@@ -598,10 +600,11 @@ The clock tree stage runs in this order:
 4. ``flow/scan_restitch.tcl`` stitches each chain again leaf by leaf (see Scan chains).
 5. The constraints are read again with the tree marked built, so the port budgets count from the mean
    clock arrival, and timing is repaired at the slow and fast corners together, setup to a margin of 30 ps
-   and hold to a margin of 10 ps. Hold is repaired in two steps, because repair uses one delay cell for
-   every endpoint. First the ``HB4xp67`` delay cell (about 58 ps at FF and 163 ps at SS) goes wherever
-   60 ps of setup stay beside it, which covers the scan links, then ``BUFx2`` repairs the rest, mostly SRAM
-   inputs on long paths. Every scan port that no longer meets a buffer of its own then gets one
+   and hold to a margin of 10 ps, and 20 ps more at the memories' input pins (a minimum delay in the
+   flow's constraints, which the hold stage takes off again). Hold is repaired in two steps, because repair
+   uses one delay cell for every endpoint. First the ``HB4xp67`` delay cell (about 58 ps at FF and 163 ps
+   at SS) goes wherever 60 ps of setup stay beside it, which covers the scan links, then ``BUFx2`` repairs
+   the rest, mostly SRAM inputs on long paths, wherever 30 ps of setup stay. Every scan port that no longer meets a buffer of its own then gets one
    (``flow/scan_ports.tcl``).
 6. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
 
@@ -610,8 +613,10 @@ and the repair's 10 ps margin, judged with global-route parasitics, does not kee
 extracted. The global-route estimate puts about 20 ps more delay on both the clock and the data paths than
 extraction finds. On register paths the two cancel, but on port paths, whose launch counts from the mean
 clock arrival, a median of 8 ps is lost, and on a few SRAM inputs up to 16 ps
-(``runs/restitch_signoff.rst``). ``flow/hold_eco.tcl`` repairs such endpoints on the extracted layout, but
-its incremental routing took up every net again, so it is not part of the flow yet.
+(``runs/restitch_signoff.rst``); with the memory clock gates of release 1.1, up to 19 ps
+(``runs/power_recovery.rst``), hence the extra margin at memory inputs. The hold stage
+(``flow/hold_eco.tcl``) repairs the endpoints left under 6 ps on the extracted layout by moving their cells
+to a slower threshold voltage, which changes no wire.
 
 ``scripts/clock_report.py`` reports insertion delay and skew for each clock and corner, with register
 and SRAM clock pins apart and together, because the tree builder's own figures count registers only.

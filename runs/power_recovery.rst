@@ -202,6 +202,108 @@ Two targets of release 1.0 are missed, so this layout is not a release candidate
   16 ps short once extracted (``doc/plan.rst``, Clock tree). The next run repairs hold at memory inputs to
   a larger margin after the tree.
 
-Not done in this run: the cause of the worst setup path on the 1.1 layout against the floorplan, our own
-checks (scan shift, four-state, SLVT share, pin access, clock report) on the final database, and the
-change order on the 1.1 base.
+Not done in this run: our own checks (scan shift, four-state, SLVT share, pin access, clock report) on the
+final database, and the change order on the 1.1 base.
+
+Worst setup path of run G against the floorplan
+================================================
+
+Read from the sign-off run's ``timing/func/SS/setup.rpt`` and from the cells' places in run G's final
+database. The worst path at SS (+59.2 ps) runs from repair's state register ``u_repair.state[0]`` to the
+counter regfile's write address ``waddr_in[3]``:
+
+============================ =================== ============== ==========
+cell                         kind                place (um)     delay (ps)
+============================ =================== ============== ==========
+``u_repair.state[0]``        SDFHx1, LVT         150.2, 34.3    76.3
+``place6774``                BUFx2, fanout 29    152.1, 34.8    75.5
+``_063422_``, ``place6445``  INVx1, BUFx2        143.4 to 145.0 128.8
+``_064085_`` to ``_064088_`` AND3, OR3, AO32     151.6 to 152.1 129.5
+``_064347_``                 NAND2x1, fanout 8   167.2, 28.9    96.5
+``_066362_`` to ``_066364_`` OR3, AO21, OA211    143.4 to 143.6 158.9
+``hold8807``                 HB4xp67 (hold cell) 144.0, 22.7    114.1
+``_066365_``                 AOI21x1, 10 fF      143.7, 22.9    88.5
+``waddr_in[3]``              memory pin          164.1, 23.1
+============================ =================== ============== ==========
+
+The counter regfile stands at x 155.8 to 164.2 um with its pins facing east, as the plan places it, so that
+peeling's logic sits between it and the check-list RAM (``doc/plan.rst``, Floorplan). Repair reuses that
+regfile, and the placer put repair's logic and the write-address multiplexer west of the regfile, beside
+repair's registers. The path therefore crosses the regfile's width three times (west to the NAND2 at
+x 167.2, back west to x 143.4, and east again to the pin), and its last gate drives 10 fF over the regfile.
+On top of that, the hold repair after the tree put an HB4xp67 on it, 114 ps at SS: its first step takes the
+delay cells wherever setup keeps 60 ps beside them, so the worst setup slack of the layout sits at that
+step's floor. Release 1.0's worst path (bank 7's write data, +50.9 ps) carried no hold cell; its
+13 ps loss from full pass 6 to 7 is not traced further (``runs/restitch_signoff.rst``).
+
+Run H: the clock slew and the memory-input hold of run G
+========================================================
+
+Clock slew
+----------
+
+The six register clock pins over the limit in run G share one leaf net, ``clknet_leaf_128_clk_regs``: 30
+flops driven by a ``BUFx12``, 24 of them within 7 um of it and six 25 to 32 um east (``u_array.u_xbar_rd``
+and ``u_array.u_xbar_wr`` registers), a net 38 by 25 um across. Its extracted wire reaches those six with
+2.6 kohm, mostly in short M2 to M4 pieces and 17.2 ohm vias, and 15.8 fF. That is about 27 ps of Elmore
+delay and 85.6 ps of slew at TT. The tree builder and the repair after the tree estimate clock wires on M5
+at 19 ohm/um (``flow/cts_pre.tcl``), and read 48 ps. The estimate after global routing, from the routed
+layers, read 95.9 ps at SS on the same six pins, so global routing is the stage at which to judge the
+tree, and that is how the trials below were judged. The net is smaller than the 80 um that run G allowed,
+so the diameter alone is no sure cure; the number of sinks in a cluster sets how far a leaf reaches.
+
+Hold at memory inputs
+---------------------
+
+Repair after the tree and after global routing judged the check-list RAM's ``wd_in[33]`` at +10 ps or
+more, and the extracted layout read -8.7 ps before the hold stage. The path has no hold cell: a flop
+(``u_ctrl.u_config.cl_wr_data[33]``) on a leaf at 187 ps and an inverter, against the RAM's clock at 237 ps
+through its buffer and gate. ``flow/cts_post.tcl`` now puts a minimum delay of 20 ps
+(``MEMORY_HOLD_MARGIN``) on the 1,916 memory input pins other than the clocks, which adds 20 ps to the hold
+requirement there for the repairs after the tree and after global routing, and ``flow/hold_eco.tcl`` takes
+it off before it judges the 6 ps goal. Sign-off reads only ``constraints/``. Repair's second hold step, with
+``BUFx2``, now also keeps the 30 ps setup margin, which it did not have before.
+
+Judged at global routing
+------------------------
+
+Run H clusters 20 sinks within 50 um, as release 1.0 did, still without dummy loads. Trial H2 is the same
+flow with 30 sinks within 50 um, run beside it from the same placement on 6 threads. Clock slews are
+OpenSTA's at SS with the global-route parasitics (``estimate_parasitics -global_routing``); sign-off judges
+the limit at TT, where run G read 0.89 times its estimate at SS.
+
+=============================================== ============ ============ ============
+figure at global routing                        run G        run H        trial H2
+=============================================== ============ ============ ============
+clusters (sinks, diameter)                      30, 80 um    20, 50 um    30, 50 um
+tree builder's buffers                          1,526        1,613        1,527
+worst register clock pin slew, SS (ps)          95.9         64.4         60.8
+register clock pins over 55 ps, SS              not counted  13           21
+scan links across leaves after the restitch     not counted  1,870        1,764
+hold cells in the database                      not counted  3,301        3,141
+setup (ps)                                      +44.9        +31.0        +31.0
+hold (ps)                                       not counted  +8.3         +9.6
+hold at memory inputs without the margin (ps)   not counted  +30.0        +30.1
+slew repairs                                    35 buffers   51 buffers   39 buffers
+wire length (um)                                620,986      626,610      622,461
+overflow                                        0            0            0
+=============================================== ============ ============ ============
+
+In both the worst clock pins are the 13 flops of ``u_array.u_sched.host_rd_data`` behind their gate, on
+a leaf net that a ``BUFx8`` drives from its west end across 30 um; the cluster settings do not touch it.
+H2's tree is 86 buffers smaller with a lower worst slew, but run H had already gone on with the make
+flow; the difference was not worth the 45 minutes of a new tree. Setup at global routing is 14 ps lower
+than run G's, at the repair's 30 ps margin; the path was not read. Run G's hold cell count after the
+tree was 2,443, so the margin and the smaller clusters cost about 850 hold cells, an estimate since the
+counts were taken at different stages.
+
+The change order on run G's base
+--------------------------------
+
+Before run H's router started, the change order was applied to run G's final database as a trial
+(``eco/apply_change.tcl`` from commit f182ac3, 8 threads): 296 cells added, 3 of them registers, 3,498
+nets to route again. The router's first iteration reached 80% in 39 minutes at 28.7 GB with 2,932
+markers counted and had not stopped on a pin without an access point; it was then ended, since the base's
+router needs the memory. In release 1.0 the ECO's router had stopped on DRT-1231 after about 25 minutes.
+The ECO script now ends an attempt whose router stops so, and the next attempt starts from the base's
+database with the named nets' wires cleared before its only router run (``doc/eco.rst``).
