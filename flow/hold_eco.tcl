@@ -128,9 +128,4 @@ puts [format "Hold ECO: after, setup %.2f ps, hold %.2f ps" [sta::worst_slack -m
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_hold.sdc
-set sdc_file [open $::env(RESULTS_DIR)/5_4_hold.sdc]
-set sdc_text [read $sdc_file]
-close $sdc_file
-if {[string first set_min_delay $sdc_text] >= 0} {
-  utl::error FLW 973 "5_4_hold.sdc still holds a minimum delay"
-}
+check_no_min_delay $::env(RESULTS_DIR)/5_4_hold.sdc
