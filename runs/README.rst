@@ -39,6 +39,8 @@ release 1.0 ECO         clean rebuild, sign-off     +32.3     0        +6.8     
 1.1 run F               clock tree                  +37.4     0        +9.8        n/a        n/a     n/a          n/a     power_recovery
 1.1 run G               global route                +44.9     0        n/a         0          n/a     n/a          n/a     power_recovery
 1.1 run G final         GDS, whole sign-off run     +59.2     0        +2.0        0          0       19,147       65,776  power_recovery
+1.1 run H               global route                +31.0     0        +8.3        0          n/a     n/a          n/a     power_recovery
+1.1 trial H2            global route                +31.0     0        +9.6        0          n/a     n/a          n/a     power_recovery
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,

@@ -47,7 +47,8 @@ check-clock-report:
 # Power of the whole sign-off run by kind of cell, unit and register group (a report)
 power-breakdown:
 	$(OPENROAD_PYTHON) scripts/power_breakdown.py -- --odb $(CHECKS_ODB) --power $(CHECKS_POWER_RUN)/power \
-	  --report $(CHECKS_POWER_RUN)/report.json --limits signoff/colusa_bpd.limits.toml $(if $(POWER_OUT),--out $(POWER_OUT))
+	  --report $(CHECKS_POWER_RUN)/report.json --limits signoff/colusa_bpd.limits.toml $(if $(POWER_OUT),--out $(POWER_OUT)) \
+	  $(if $(POWER_LABEL),--label '$(POWER_LABEL)')
 
 checks-selftest:
 	@status=0; \
