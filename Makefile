@@ -73,7 +73,7 @@ route: grt
 # 5_3_fillcell.odb, and its result replaces 5_route.odb and 5_route.sdc (without the hold margin at memory
 # inputs) for the finish steps.
 hold: route
-	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl flow/memory_inputs.tcl -- \
+	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl flow/memory_inputs.tcl flow/check_sdc.tcl -- \
 	  $(MAKE) --no-print-directory hold-eco
 
 hold-eco:

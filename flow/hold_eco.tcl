@@ -24,13 +24,14 @@ set_propagated_clock [all_clocks]
 # The hold margin at memory inputs that flow/cts_post.tcl put into the flow's constraints served the repairs
 # before routing; the goal here is the plain hold requirement, as sign-off judges it.
 source [file join [file dirname [info script]] memory_inputs.tcl]
+source [file join [file dirname [info script]] check_sdc.tcl]
 unset_path_exceptions -hold -to [memory_input_pins]
 
 set db [ord::get_db]
 
-# Endpoints under the target plus 4 ps are repaired to the target plus a 2 ps guard for the pin
-# capacitances of the new flavours. A swap stays only where every path through the cell keeps 60 ps of
-# setup. Times in ps, as in the library.
+# Endpoints under the target plus 4 ps at FF, or under 4 ps at SS, are repaired to the target plus a 2 ps guard
+# at FF and to the guard at SS, the guard being for the pin capacitances of the new flavours. A swap on the data
+# path stays only where every path through the cell keeps 60 ps of setup. Times in ps, as in the library.
 set target 6.0
 set select 4.0
 set guard 2.0
@@ -53,52 +54,113 @@ proc worst_slack_at {args} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# The next slower flavour of a cell, or nothing
-proc slower_master {name} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+# How far an endpoint stands above what it must keep: hold at FF less the target, or hold at SS, the smaller
+proc hold_margin {pins} {
+  set fast [worst_slack_at -to $pins -path_delay min -corner fast]
+  set slow [worst_slack_at -to $pins -path_delay min -corner slow]
+  if {$fast eq "" || $slow eq ""} {
+    utl::error FLW 974 "no hold path to [get_full_name [lindex $pins 0]]"
+  }
+  return [expr {min($fast - $::target, $slow)}]
+}
+
+# Endpoints that stand under the guard, by name
+proc short_endpoints {} {
+  set names {}
+  foreach {corner limit} [list fast [expr {$::target + $::guard}] slow $::guard] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $limit] {
+      lappend names [get_full_name [get_property $path_end endpoint]]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The next slower or faster flavour of a cell, or nothing
+proc other_master {name direction} {
+  if {$direction eq "slower"} {
+    set pairs {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  } else {
+    set pairs {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  }
+  foreach {from to} $pairs {
     if {[string match *$from $name]} {
-      set slower [string range $name 0 end-[string length $from]]$to
-      if {[$::db findMaster $slower] ne "NULL"} {
-        return $slower
+      set other [string range $name 0 end-[string length $from]]$to
+      if {[$::db findMaster $other] ne "NULL"} {
+        return $other
       }
     }
   }
   return ""
 }
 
-# Endpoints near the target at the fast corner. A later search frees the path ends of an earlier one, so
-# names and pins are copied out first.
-set found {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max [expr {$target + $select}]] {
-  set drivers {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
-      lappend drivers $pin
-    }
+# The clock buffers between a register's clock pin and the nearest clock gate above it, nearest the register
+# first, as timing instances; nothing if no gate is met within four buffers, since a buffer above that may
+# serve the whole tree
+proc gated_branch_buffers {register} {
+  set buffers {}
+  set pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+  if {![llength $pin]} {
+    return {}
   }
-  lappend found [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
-                   [lreverse $drivers]]
+  for {set level 0} {$level < 5} {incr level} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return {}
+    }
+    set driver [[lindex $drivers 0] instance]
+    set master [get_property $driver ref_name]
+    if {[string match ICG* $master]} {
+      return $buffers
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    lappend buffers $driver
+    set pin [get_pins -of_objects $driver -filter "name == A"]
+  }
+  return {}
 }
-puts "Hold ECO: [llength $found] endpoints under [expr {$target + $select}] ps at the fast corner"
 
-# Swaps, nearest the endpoint first
+# Endpoints near the target. A later search frees the path ends of an earlier one, so names and pins are
+# copied out first.
+set found {}
+foreach {corner limit} [list fast [expr {$target + $select}] slow $select] {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if {[lsearch -exact -index 0 $found $name] >= 0} continue
+    set drivers {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+        lappend drivers $pin
+      }
+    }
+    lappend found [list $name [lreverse $drivers]]
+  }
+}
+puts "Hold ECO: [llength $found] endpoints under [expr {$target + $select}] ps at FF or $select ps at SS"
+
+# Swaps, nearest the endpoint first: the data path's cells to slower flavours. Where those are spent, the
+# endpoint's own register to a slower flavour and then the clock buffers below its clock gate to faster ones,
+# each kept only if setup does not fall and no other endpoint falls under the guard.
 set swaps {}
 set left {}
 foreach entry $found {
-  lassign $entry name hold drivers
+  lassign $entry name drivers
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     set pins [get_ports $name]
   }
-  set now $hold
+  set before [hold_margin $pins]
+  set now $before
   foreach driver $drivers {
-    if {$now >= $target + $guard} break
+    if {$now >= $guard} break
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set original [[$inst getMaster] getName]
-    while {$now < $target + $guard} {
-      set slower [slower_master [[$inst getMaster] getName]]
+    while {$now < $guard} {
+      set slower [other_master [[$inst getMaster] getName] slower]
       if {$slower eq ""} break
       set previous [[$inst getMaster] getName]
       replace_cell [$driver instance] [lindex [get_lib_cells */$slower] 0]
@@ -107,14 +169,44 @@ foreach entry $found {
         replace_cell [$driver instance] [lindex [get_lib_cells */$previous] 0]
         break
       }
-      set now [worst_slack_at -to $pins -path_delay min -corner fast]
+      set now [hold_margin $pins]
     }
     if {[[$inst getMaster] getName] ne $original} {
       lappend swaps [list [$inst getName] $original [[$inst getMaster] getName] $name]
     }
   }
-  puts [format "Hold ECO: %-60s hold %+6.2f -> %+6.2f ps" $name $hold $now]
-  if {$now < $target} {
+  if {$now < $guard && [llength [get_pins -quiet $name]]} {
+    set register [[lindex $pins 0] instance]
+    set candidates [list [list $register slower]]
+    foreach buffer [gated_branch_buffers $register] {
+      lappend candidates [list $buffer faster]
+    }
+    set short [short_endpoints]
+    set setup_before [sta::worst_slack -max]
+    foreach candidate $candidates {
+      if {$now >= $guard} break
+      lassign $candidate inst direction
+      set original [get_property $inst ref_name]
+      set other [other_master $original $direction]
+      if {$other eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */$other] 0]
+      set margin [hold_margin $pins]
+      set new_short {}
+      foreach short_name [short_endpoints] {
+        if {$short_name ne $name && [lsearch -exact $short $short_name] < 0} {
+          lappend new_short $short_name
+        }
+      }
+      if {$margin <= $now || [sta::worst_slack -max] < $setup_before || [llength $new_short]} {
+        replace_cell $inst [lindex [get_lib_cells */$original] 0]
+        continue
+      }
+      set now $margin
+      lappend swaps [list [get_full_name $inst] $original $other $name]
+    }
+  }
+  puts [format "Hold ECO: %-60s margin %+6.2f -> %+6.2f ps" $name $before $now]
+  if {$now < 0} {
     lappend left $name
   }
 }
@@ -123,7 +215,7 @@ foreach swap $swaps {
   puts [format "Hold ECO: swap %-50s %s -> %s (for %s)" {*}$swap]
 }
 puts "Hold ECO: [llength $swaps] cells swapped for [llength $found] endpoints,\
-  [llength $left] endpoints left under $target ps"
+  [llength $left] endpoints left under $target ps at FF or 0 ps at SS"
 puts [format "Hold ECO: after, setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb

@@ -1,8 +1,6 @@
 # Memory input pins: every input pin of the 22 memories but their clock pins, as timing pins.
 # Sourced by flow/cts_post.tcl, which raises the hold requirement there for the repairs of the tree and global
-# routing stages, and by flow/hold_eco.tcl, which takes that margin off again before it judges the goal and
-# checks that the constraints it writes for the finish steps hold no minimum delay.
-# tests/checks/memory_inputs/run.sh shows both procedures failing on bad inputs.
+# routing stages, and by flow/hold_eco.tcl, which takes that margin off again before it judges the goal.
 proc memory_input_pins {} {
   set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
   if {[llength $memories] != 22} {
@@ -18,14 +16,4 @@ proc memory_input_pins {} {
     utl::error FLW 972 "the memories have no input pins besides their clocks"
   }
   return $pins
-}
-
-# Fails if a constraints file still holds a minimum delay, such as the hold margin above
-proc check_no_min_delay {sdc} {
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  if {[regexp -line {^\s*set_min_delay} $text]} {
-    utl::error FLW 973 "$sdc still holds a minimum delay"
-  }
 }

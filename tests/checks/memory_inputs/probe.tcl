@@ -1,6 +1,7 @@
 # One case of tests/checks/memory_inputs/run.sh: PROBE_CASE names it, PROBE_ODB and PROBE_SDC its inputs.
 # Prints a CHECK line and exits 1 when the procedure under test failed.
 source [file join [file dirname [info script]] .. .. .. flow memory_inputs.tcl]
+source [file join [file dirname [info script]] .. .. .. flow check_sdc.tcl]
 set case $::env(PROBE_CASE)
 if {[catch {
   if {$case eq "sdc"} {

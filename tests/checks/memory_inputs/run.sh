@@ -1,5 +1,5 @@
 #!/bin/bash
-# flow/memory_inputs.tcl: memory_input_pins must fail on a database with a memory fewer than 22 and pass on the
+# flow/memory_inputs.tcl and flow/check_sdc.tcl: memory_input_pins must fail on a database with a memory fewer than 22 and pass on the
 # final one; check_no_min_delay must fail on constraints that keep a minimum delay and pass on the hold stage's
 # own: run.sh FINAL.odb HOLD_STAGE.sdc
 set -euo pipefail
