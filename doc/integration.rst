@@ -212,17 +212,18 @@ part                                        release 1.0 (mW)    1.1 working buil
 =========================================== =================== =====================
 memories, the requirements' estimates       52.0                52.0
 memories, the kit's views' internal power   86.3                17.2
-clock tree buffers and inverters            7.6                 4.6
+clock tree buffers and inverters            7.6                 5.1
 clock tree dummy loads                      0.8                 0
 flops                                       6.9                 6.3
 logic, clock gates, hold and delay cells    2.8                 2.6
-total                                       156.4               82.6
+total                                       156.4               83.2
 =========================================== =================== =====================
 
 Release 1.0 (commit 22da0bb) is the released figure, so the controller's budget for four decoders is
-626 mW on this workload. The 1.1 column comes from the working build of release 1.1 (run G in
-``runs/power_recovery.rst``, ``runs/power_breakdown_1_1.rst``), which meets the 120 mW goal but misses
-two other targets and is not released; its four copies would draw 330 mW.
+626 mW on this workload. The 1.1 column comes from the working build of release 1.1 (run H in
+``runs/power_recovery.rst``, ``runs/power_breakdown_1_1.rst``), which meets the 120 mW goal and release
+1.0's other targets (SIGNOFF OPEN on the die area only) but has not been rebuilt from a clean checkout and is
+not released; its four copies would draw 333 mW.
 
 The static drop limit of 2% per rail covers the whole path from the controller's supply down to the
 cells, and the drops of the two levels add. The block's own drop is measured at that power with ideal
@@ -280,7 +281,7 @@ key                                   miss
 ===================================== =============================================================
 
 Neither revision is signed off. Releases are named by commit, and release 1.0 is commit 22da0bb. Release
-1.1's working build also fails on clock slew and on the 6 ps hold goal (``runs/power_recovery.rst``). Under the
+1.1's working build (run H) is open on the die area alone (``runs/power_recovery.rst``). Under the
 release bars both revisions fail on these open items (``runs/release_check.rst``, ``runs/release_1_0.rst``).
 
 The sign-off passes rest on the following, as the sign-off command notes them:

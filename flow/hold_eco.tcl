@@ -29,13 +29,16 @@ unset_path_exceptions -hold -to [memory_input_pins]
 
 set db [ord::get_db]
 
-# Endpoints under the target plus 4 ps at FF, or under 4 ps at SS, are repaired to the target plus a 2 ps guard
-# at FF and to the guard at SS, the guard being for the pin capacitances of the new flavours. A swap on the data
+# Endpoints within 4 ps of their guard over the target at FF, or over 0 ps at SS, are repaired to the target plus
+# the guard at FF and to the guard at SS. The guard of 2 ps is for the pin capacitances of the new flavours. A swap on the data
 # path stays only where every path through the cell keeps 60 ps of setup. Times in ps, as in the library.
 set target 6.0
 set select 4.0
 set guard 2.0
 set setup_floor 60.0
+# Paths from input ports keep 6 ps of guard: in run H the sign-off command read ring_in_data[27] to
+# u_ring.in_data[27] 4.2 ps under this script's figure (5.59 against 9.79 ps at FF; runs/power_recovery.rst).
+set port_guard 6.0
 
 # Extracted parasitics, from a session of its own, read for each corner
 set spef $::env(RESULTS_DIR)/5_4_hold.spef
@@ -125,22 +128,35 @@ proc gated_branch_buffers {register} {
 # Endpoints near the target. A later search frees the path ends of an earlier one, so names and pins are
 # copied out first.
 set found {}
-foreach {corner limit} [list fast [expr {$target + $select}] slow $select] {
+foreach {corner limit} [list fast [expr {$target + $port_guard + $select}] slow [expr {$port_guard + $select}]] {
   foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $limit] {
     set name [get_full_name [get_property $path_end endpoint]]
     if {[lsearch -exact -index 0 $found $name] >= 0} continue
     set drivers {}
-    foreach point [get_property $path_end points] {
+    set points [get_property $path_end points]
+    foreach point $points {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
         lappend drivers $pin
       }
     }
-    lappend found [list $name [lreverse $drivers]]
+    set endpoint_guard [expr {[[get_property [lindex $points 0] pin] is_top_level_port] ? $port_guard : $guard}]
+    lappend found [list $name [lreverse $drivers] $endpoint_guard]
   }
 }
-puts "Hold ECO: [llength $found] endpoints under [expr {$target + $select}] ps at FF or $select ps at SS"
+set candidates_found [llength $found]
+set found [lmap entry $found {
+  lassign $entry name drivers endpoint_guard
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_ports $name]
+  }
+  if {[hold_margin $pins] >= $endpoint_guard + $select} continue
+  set entry
+}]
+puts "Hold ECO: [llength $found] of $candidates_found endpoints within $select ps of their guard ($guard ps,\
+  $port_guard ps on paths from input ports) over the target at FF or over 0 ps at SS"
 
 # Swaps, nearest the endpoint first: the data path's cells to slower flavours. Where those are spent, the
 # endpoint's own register to a slower flavour and then the clock buffers below its clock gate to faster ones,
@@ -148,7 +164,7 @@ puts "Hold ECO: [llength $found] endpoints under [expr {$target + $select}] ps a
 set swaps {}
 set left {}
 foreach entry $found {
-  lassign $entry name drivers
+  lassign $entry name drivers endpoint_guard
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     set pins [get_ports $name]
@@ -156,10 +172,10 @@ foreach entry $found {
   set before [hold_margin $pins]
   set now $before
   foreach driver $drivers {
-    if {$now >= $guard} break
+    if {$now >= $endpoint_guard} break
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set original [[$inst getMaster] getName]
-    while {$now < $guard} {
+    while {$now < $endpoint_guard} {
       set slower [other_master [[$inst getMaster] getName] slower]
       if {$slower eq ""} break
       set previous [[$inst getMaster] getName]
@@ -175,7 +191,7 @@ foreach entry $found {
       lappend swaps [list [$inst getName] $original [[$inst getMaster] getName] $name]
     }
   }
-  if {$now < $guard && [llength [get_pins -quiet $name]]} {
+  if {$now < $endpoint_guard && [llength [get_pins -quiet $name]]} {
     set register [[lindex $pins 0] instance]
     set candidates [list [list $register slower]]
     foreach buffer [gated_branch_buffers $register] {
@@ -184,7 +200,7 @@ foreach entry $found {
     set short [short_endpoints]
     set setup_before [sta::worst_slack -max]
     foreach candidate $candidates {
-      if {$now >= $guard} break
+      if {$now >= $endpoint_guard} break
       lassign $candidate inst direction
       set original [get_property $inst ref_name]
       set other [other_master $original $direction]

@@ -307,3 +307,82 @@ markers counted and had not stopped on a pin without an access point; it was the
 router needs the memory. In release 1.0 the ECO's router had stopped on DRT-1231 after about 25 minutes.
 The ECO script now ends an attempt whose router stops so, and the next attempt starts from the base's
 database with the named nets' wires cleared before its only router run (``doc/eco.rst``).
+
+Run H to the end
+----------------
+
+Run H went on from global routing (commit 10a506d's tree and routing settings). The router converged to 0
+markers in seven iterations (27,043 markers after the first), in 1 h 56 min on 14 threads with a peak of
+31.5 GB.
+
+The hold stage of the original script then left one endpoint short: the chain head
+``u_array.g_lane[3].u_lane.fifo[323]`` behind ``scan_in[12]``, whose path is the port buffer (already the
+slowest flavour) and 30 um of wire, against a capture clock that arrives 69 ps after the port's reference
+register through its lane's gated FIFO row. The whole ``signoff run`` on that layout failed ``slack`` on it
+alone (-2.9 ps at SS, -0.3 ps at TT, +1.5 ps at FF) and ``goals`` on the FF figure; everything else passed,
+the clock slew at 46.5 ps. The hold stage (``flow/hold_eco.tcl``) now also repairs endpoints that are short at
+SS and, where the data path has no slower flavour left, moves the endpoint's register to a slower flavour and
+the clock buffers below its clock gate to faster ones, each swap kept only if setup does not fall and no other
+endpoint falls short. That fixed the chain head, and the second whole run passed ``slack`` in every mode and
+corner, but read the hold goal at 5.59 ps (``ring_in_data[27]`` to ``u_ring.in_data[27]``) where the
+stage's own extraction read 9.79 ps. The stage now keeps 6 ps of guard, not 2, on paths from input ports.
+
+While the flow files were being changed, ``make hold`` started the tree stage again, because
+``flow/memory_inputs.tcl``, one of that stage's inputs, had gained a procedure; it was stopped during global
+routing. The file was restored byte for byte (the procedure moved to ``flow/check_sdc.tcl``), and the stage
+keys of the tree and global-routing stages were set back to the values that the restored inputs give, which
+the stage script's own key computation confirmed. ``4_cts.odb`` is the stopped rerun's, from the same
+commands and inputs but for that procedure; the rerun inserted the same 1,799 hold buffers. Global routing,
+the router and all later stages are run H's.
+
+The third whole ``signoff run`` (``signoff run -j 10 --record``, hold stage of commit 32bfd28) ends:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 124 s
+   PASS  clocks       16 of 16 items passed, 328 s
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed, 913 s
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 87 of the die's 432 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1072 s
+   FAIL  goals        3 of 5 items passed, 0 s
+           fail die_area_um2: 41024 (at most 36900) [open: ...]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN colusa_bpd (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+The ``lock`` check was not applicable in the working tree of the run, which has no locked limits beside it;
+the release rebuild from a clean checkout runs it. The hold stage swapped 27 cells for 204 endpoints.
+
+================================= ============== ============== ==============
+figure                            release 1.0    run G          run H
+================================= ============== ============== ==============
+power on the workload (mW)        156.4          82.6           83.2
+memories, Liberty power (mW)      86.3           17.2           17.2
+clock buffers and inverters (mW)  7.6 and 0.8    4.55           5.13
+flops (mW)                        6.9            6.30           6.27
+setup at SS (ps)                  +50.9          +59.2          +34.3
+hold at FF (ps)                   +6.65          +1.99          +8.02
+hold at SS (ps)                   met            +10.5          +11.3
+static IR drop                    1.07%          0.51%          0.51%
+worst clock slew at TT (ps)       36.2           85.6           46.5
+clock skew, registers and SRAMs   59.3 ps        not run        77.9 ps
+cells in the final database       66,952         65,776         66,637
+hold cells at SRAM inputs         124            210            390
+other hold cells                  2,448          2,336          2,911
+================================= ============== ============== ==============
+
+Our own checks on run H's final database pass: scan shift (16 chains, 13,689 flops, 1,754 shift cycles on
+the final netlist), four-state reset (no unknown control output), SLVT share 6.8%, 22 SRAMs, pin access (0),
+the layout check (outline, memories, halos, pins, layers, chains) and the clock report (77.9 ps of skew
+over registers and SRAM clock pins, placement parasitics). The utilization check fails as listed in
+``signoff/pending`` (44.9%). ``tests/checks/memory_inputs/run.sh`` passed on this layout and failed as it
+must on its two bad inputs. ``runs/power_breakdown_1_1.rst`` splits run H's power; the smaller clusters
+cost 0.6 mW of clock buffers against run G.
+
+Run H's worst setup path at SS (+34.3 ps) runs from peeling's state register ``u_peel.state[2]`` to the
+enable of bank 7's write-clock gate, a clock-gating check. It follows release 1.0's worst path to bank 7's
+write data from the same engine, and now ends at the gate beside the bank's pin, which checks its enable
+against the gate's own clock edge. Repair after global routing aims at a 30 ps margin, so setup at SS sits
+near it; release 1.0 ended at +50.9 ps. No setup target is missed.

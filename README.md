@@ -9,48 +9,47 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 ![Layout](runs/colusa_bpd_1_1.png)
 
-The picture is the final base database of release 1.1's working build (run G, flow of commit 6d65018,
+The picture is the final base database of release 1.1's working build (run H, flow of commit 32bfd28,
 `runs/power_recovery.rst`). Release 1.0's is `runs/colusa_bpd.png`.
 
 **State: release 1.1 is in progress and release 1.0 (commit 22da0bb) is the last release. The design is not
 signed off.** Release 1.1 brings the block's workload power down at the same function, outline and targets.
 Release 1.0 draws 156.4 mW on the workload at the typical corner, over the new 120 mW goal, and 86.3 mW of it
 is the kit's placeholder memory views charging every clock edge on memory clock pins that toggled in every
-cycle. In 1.1 every memory clock is gated by the memory's select, the clock tree is built in larger clusters
-without dummy loads, and five idle register groups are gated (`runs/power_recovery.rst`, reviewed in
-`doc/design_review.rst`, rows G1 to G14). Its working build (run G) draws 82.6 mW, under the goal, but its
-whole `signoff run` ends SIGNOFF FAIL: six register clock pins see 85.6 ps of slew against 60 ps, and hold at
-FF is +2.0 ps against the 6 ps goal. Release 1.1 has not been rebuilt from a clean checkout, and the change
-order has not been applied to its base.
+cycle. In 1.1 every memory clock is gated by the memory's select, the clock tree has no dummy loads, and five
+idle register groups are gated (`runs/power_recovery.rst`, reviewed in `doc/design_review.rst`, rows G1 to
+G14). Its working build (run H) draws 83.2 mW, under the goal. Its whole `signoff run` ends SIGNOFF OPEN: 26 checks pass, and `goals` is open only on the die area, which `signoff/pending` lists (the `lock` check was not applicable in the working tree of that run). Release 1.1 has not been rebuilt
+from a clean checkout, and the change order has not yet been run to its end on its base.
 
 ## Release 1.1 in progress
 
-Figures from the whole `signoff run` of the working build (run G, flow of commit 6d65018) and our own
-power split (`runs/power_breakdown_1_1.rst`). Targets that did not move from release 1.0 are in the next
-section.
+Figures from the whole `signoff run` of the working build (run H, flow of commit 32bfd28), our own checks on
+it, and our own power split (`runs/power_breakdown_1_1.rst`). Targets that did not move from release 1.0 are
+in the next section. The earlier working build, run G, had missed the clock slew limit (85.6 ps) and the hold
+goal (+2.0 ps); `runs/power_recovery.rst` gives their causes and fixes.
 
-| target | specification | release 1.0 | 1.1 working build | where |
+| target | specification | release 1.0 | 1.1 working build (run H) | where |
 |---|---|---|---|---|
-| power on the workload, TT | at most 120 mW (goal) | 156.4 mW | **82.6 mW, met** | `signoff run` (power, goals) |
+| power on the workload, TT | at most 120 mW (goal) | 156.4 mW | **83.2 mW, met** | `signoff run` (power, goals) |
 | memory views' own power | (estimate) | 86.3 mW | 17.2 mW | `scripts/power_breakdown.py` |
-| clock tree | (reported) | 7.6 mW, 0.8 mW in 934 dummy loads | 4.6 mW, no dummy loads | `scripts/power_breakdown.py` |
-| setup at SS | 1.0 GHz | +50.9 ps | +59.2 ps | `signoff run` (slack) |
-| hold at FF | 6 ps goal | +6.65 ps | **+1.99 ps, missed** (check-list RAM `wd_in[33]`) | `signoff run` (slack, goals) |
-| clock slew at TT | at most 60 ps | 36.2 ps | **85.6 ps, missed** (6 register clock pins) | `signoff run` (clocks) |
+| clock tree | (reported) | 7.6 mW, 0.8 mW in 934 dummy loads | 5.1 mW, no dummy loads | `scripts/power_breakdown.py` |
+| setup at SS | 1.0 GHz | +50.9 ps | +34.3 ps, both modes | `signoff run` (slack) |
+| hold at FF | 6 ps goal | +6.65 ps | **+8.02 ps, met**, both modes (`check_unsat` to `g_unsat[1].bits[0]` scan input, lane 3) | `signoff run` (slack, goals) |
+| hold at SS and TT | no violation | met | met: +11.3 ps at SS, +9.4 ps at TT (`scan_in[12]` to the chain head `g_lane[3].u_lane.fifo[323]`) | `signoff run` (slack) |
+| clock slew at TT | at most 60 ps | 36.2 ps | 46.5 ps (`u_array.u_sched.host_rd_data[0]`) | `signoff run` (clocks) |
 | static IR drop | at most 2% | 1.07% | 0.51% | `signoff run` (ir) |
-| routing, LVS, DRC draw | no violation | none | none | `signoff run` |
-| bench, gate-level runs, mutants, coverage | as in release 1.0 | pass | pass (mutants 28 of 30, 15 of 20 in control; `tb/README.rst`) | `signoff run` |
-| cells in the final database | (estimate) | 66,952 | 65,776 | `scripts/unit_cells.py` |
-
-The `record` check also fails, because `runs/signoff.csv` still holds release 1.0's power; a `--record`
-run renews it. Our own checks (scan shift, four-state, SLVT share, pin access, clock report) have not been
-run on this layout.
+| routing, LVS, DRC draw | no violation | none | none (87 of 432 windows judged by the default draw, the other 345 not judged) | `signoff run` |
+| bench, gate-level runs, mutants, coverage | as in release 1.0 | pass | pass (mutants 28 of 30, 15 of 20 in control; lines 99.2%, branches 97.3%) | `signoff run` |
+| scan, four-state, SLVT share, pin access | as in release 1.0 | pass | pass: 16 chains shift on the final netlist, no unknown control output, 6.8% SLVT, 0 pin-access violations | `make check-scan checks` |
+| clock skew over registers and SRAM pins | (reported) | 59.3 ps | 77.9 ps | `scripts/clock_report.py` |
+| cells in the final database | (estimate) | 66,952 | 66,637 (hold cells: 390 at SRAM inputs, 2,911 elsewhere) | `scripts/unit_cells.py` |
 
 ## Targets and results of release 1.0
 
 Figures are from release 1.0's rebuild (commit 22da0bb, `runs/release_1_0.rst`), whose whole `signoff run`
-gave the same figures as the run on the working build (`runs/final_signoff.rst`, `runs/final_signoff_report.txt`,
-`runs/signoff.csv`), except where the table names another run.
+gave the same figures as the run on the working build (`runs/final_signoff.rst`, `runs/final_signoff_report.txt`),
+except where the table names another run. `runs/signoff.csv` now holds the base figures of release 1.1's
+working build (run H), and still the change-order revision's from release 1.0.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -110,7 +109,7 @@ A release is named by its commit, because a clone of main carries no tags.
 | release | commit | state | record |
 |---|---|---|---|
 | 1.0 | 22da0bb | both revisions SIGNOFF OPEN on listed misses, not signed off | `runs/release_1_0.rst` |
-| 1.1 | not yet | in progress: working build SIGNOFF FAIL on clock slew and hold | `runs/power_recovery.rst` |
+| 1.1 | not yet | in progress: working build (run H) SIGNOFF OPEN on the die area only; not rebuilt from a clean checkout, change order not yet run on it | `runs/power_recovery.rst` |
 
 ## What is closed and what is open
 
@@ -123,13 +122,18 @@ gates fed from the register tree, the flow to a routed and streamed layout that 
 hand-off views (`build/flow/handoff/base` and `build/flow/handoff/eco`), one session for each corner's model.
 
 Open:
-- Release 1.1 (`runs/power_recovery.rst`): the clock slew of the 80 um clusters and the hold at the check-list
-  RAM's inputs, each with the fix that the next run carries; the rebuild from a clean checkout and the change
-  order on the 1.1 base; the cause of the worst setup path read against the floorplan on the 1.1 layout; release
-  1.0's split of power by unit, which its rebuild here did not reach (the router was ended by memory
-  exhaustion). The hold cells on functional paths (about 1,200) come from skew between the free and the gated
-  branches of the tree and were not addressed; ordering scan leaves by clock arrival removed 565 scan-link
-  hold cells but cost 1,106 slew buffers and was dropped.
+- Release 1.1 (`runs/power_recovery.rst`): the rebuild of both revisions from a clean checkout, and the change
+  order on the 1.1 base (a trial on the earlier run G was ended in its router's first iteration for lack of
+  memory beside the base's router); release 1.0's split of power by unit, which its rebuild here did not reach
+  (the router was ended by memory exhaustion). Setup at SS is +34.3 ps against release 1.0's +50.9 ps; repair
+  after global routing aims at a 30 ps margin. Run H's worst path runs from peeling's state register
+  `u_peel.state[2]` to the enable of bank 7's write-clock gate (a clock-gating check), the same route as
+  release 1.0's worst path to bank 7's write data, now ending at the gate beside the bank's pin. Run G's
+  worst path, read against the floorplan, is a counter regfile write address that crosses the regfile three
+  times and carries a hold delay cell. The hold cells on functional paths come from skew between the free and the gated branches of the tree
+  and were not addressed; ordering scan leaves by clock arrival removed 565 scan-link hold cells but cost 1,106
+  slew buffers and was dropped. The tree stage's database of run H was written a second time by an unintended
+  rerun of that stage with unchanged function (`runs/power_recovery.rst`).
 - Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height.
   Turned, it has no legal access to 35 of its signal pins (among them `wd_in[0]`, `addr_in[0]`, `addr_in[8]`
   and `ce_in`), which lie 24 nm from the end of a 96 nm supply strip on M4 in its LEF, so no choice of
