@@ -202,6 +202,187 @@ Two targets of release 1.0 are missed, so this layout is not a release candidate
   16 ps short once extracted (``doc/plan.rst``, Clock tree). The next run repairs hold at memory inputs to
   a larger margin after the tree.
 
-Not done in this run: the cause of the worst setup path on the 1.1 layout against the floorplan, our own
-checks (scan shift, four-state, SLVT share, pin access, clock report) on the final database, and the
-change order on the 1.1 base.
+Not done in this run: our own checks (scan shift, four-state, SLVT share, pin access, clock report) on the
+final database, and the change order on the 1.1 base.
+
+Worst setup path of run G against the floorplan
+================================================
+
+Read from the sign-off run's ``timing/func/SS/setup.rpt`` and from the cells' places in run G's final
+database. The worst path at SS (+59.2 ps) runs from repair's state register ``u_repair.state[0]`` to the
+counter regfile's write address ``waddr_in[3]``:
+
+============================ =================== ============== ==========
+cell                         kind                place (um)     delay (ps)
+============================ =================== ============== ==========
+``u_repair.state[0]``        SDFHx1, LVT         150.2, 34.3    76.3
+``place6774``                BUFx2, fanout 29    152.1, 34.8    75.5
+``_063422_``, ``place6445``  INVx1, BUFx2        143.4 to 145.0 128.8
+``_064085_`` to ``_064088_`` AND3, OR3, AO32     151.6 to 152.1 129.5
+``_064347_``                 NAND2x1, fanout 8   167.2, 28.9    96.5
+``_066362_`` to ``_066364_`` OR3, AO21, OA211    143.4 to 143.6 158.9
+``hold8807``                 HB4xp67 (hold cell) 144.0, 22.7    114.1
+``_066365_``                 AOI21x1, 10 fF      143.7, 22.9    88.5
+``waddr_in[3]``              memory pin          164.1, 23.1
+============================ =================== ============== ==========
+
+The counter regfile stands at x 155.8 to 164.2 um with its pins facing east, as the plan places it, so that
+peeling's logic sits between it and the check-list RAM (``doc/plan.rst``, Floorplan). Repair reuses that
+regfile, and the placer put repair's logic and the write-address multiplexer west of the regfile, beside
+repair's registers. The path therefore crosses the regfile's width three times (west to the NAND2 at
+x 167.2, back west to x 143.4, and east again to the pin), and its last gate drives 10 fF over the regfile.
+On top of that, the hold repair after the tree put an HB4xp67 on it, 114 ps at SS: its first step takes the
+delay cells wherever setup keeps 60 ps beside them, so the worst setup slack of the layout sits at that
+step's floor. Release 1.0's worst path (bank 7's write data, +50.9 ps) carried no hold cell; its
+13 ps loss from full pass 6 to 7 is not traced further (``runs/restitch_signoff.rst``).
+
+Run H: the clock slew and the memory-input hold of run G
+========================================================
+
+Clock slew
+----------
+
+The six register clock pins over the limit in run G share one leaf net, ``clknet_leaf_128_clk_regs``: 30
+flops driven by a ``BUFx12``, 24 of them within 7 um of it and six 25 to 32 um east (``u_array.u_xbar_rd``
+and ``u_array.u_xbar_wr`` registers), a net 38 by 25 um across. Its extracted wire reaches those six with
+2.6 kohm, mostly in short M2 to M4 pieces and 17.2 ohm vias, and 15.8 fF. That is about 27 ps of Elmore
+delay and 85.6 ps of slew at TT. The tree builder and the repair after the tree estimate clock wires on M5
+at 19 ohm/um (``flow/cts_pre.tcl``), and read 48 ps. The estimate after global routing, from the routed
+layers, read 95.9 ps at SS on the same six pins, so global routing is the stage at which to judge the
+tree, and that is how the trials below were judged. The net is smaller than the 80 um that run G allowed,
+so the diameter alone is no sure cure; the number of sinks in a cluster sets how far a leaf reaches.
+
+Hold at memory inputs
+---------------------
+
+Repair after the tree and after global routing judged the check-list RAM's ``wd_in[33]`` at +10 ps or
+more, and the extracted layout read -8.7 ps before the hold stage. The path has no hold cell: a flop
+(``u_ctrl.u_config.cl_wr_data[33]``) on a leaf at 187 ps and an inverter, against the RAM's clock at 237 ps
+through its buffer and gate. ``flow/cts_post.tcl`` now puts a minimum delay of 20 ps
+(``MEMORY_HOLD_MARGIN``) on the 1,916 memory input pins other than the clocks, which adds 20 ps to the hold
+requirement there for the repairs after the tree and after global routing, and ``flow/hold_eco.tcl`` takes
+it off before it judges the 6 ps goal. Sign-off reads only ``constraints/``. Repair's second hold step, with
+``BUFx2``, now also keeps the 30 ps setup margin, which it did not have before.
+
+Judged at global routing
+------------------------
+
+Run H clusters 20 sinks within 50 um, as release 1.0 did, still without dummy loads. Trial H2 is the same
+flow with 30 sinks within 50 um, run beside it from the same placement on 6 threads. Clock slews are
+OpenSTA's at SS with the global-route parasitics (``estimate_parasitics -global_routing``); sign-off judges
+the limit at TT, where run G read 0.89 times its estimate at SS.
+
+=============================================== ============ ============ ============
+figure at global routing                        run G        run H        trial H2
+=============================================== ============ ============ ============
+clusters (sinks, diameter)                      30, 80 um    20, 50 um    30, 50 um
+tree builder's buffers                          1,526        1,613        1,527
+worst register clock pin slew, SS (ps)          95.9         64.4         60.8
+register clock pins over 55 ps, SS              not counted  13           21
+scan links across leaves after the restitch     not counted  1,870        1,764
+hold cells in the database                      not counted  3,301        3,141
+setup (ps)                                      +44.9        +31.0        +31.0
+hold (ps)                                       not counted  +8.3         +9.6
+hold at memory inputs without the margin (ps)   not counted  +30.0        +30.1
+slew repairs                                    35 buffers   51 buffers   39 buffers
+wire length (um)                                620,986      626,610      622,461
+overflow                                        0            0            0
+=============================================== ============ ============ ============
+
+In both the worst clock pins are the 13 flops of ``u_array.u_sched.host_rd_data`` behind their gate, on
+a leaf net that a ``BUFx8`` drives from its west end across 30 um; the cluster settings do not touch it.
+H2's tree is 86 buffers smaller with a lower worst slew, but run H had already gone on with the make
+flow; the difference was not worth the 45 minutes of a new tree. Setup at global routing is 14 ps lower
+than run G's, at the repair's 30 ps margin; the path was not read. Run G's hold cell count after the
+tree was 2,443, so the margin and the smaller clusters cost about 850 hold cells, an estimate since the
+counts were taken at different stages.
+
+The change order on run G's base
+--------------------------------
+
+Before run H's router started, the change order was applied to run G's final database as a trial
+(``eco/apply_change.tcl`` from commit f182ac3, 8 threads): 296 cells added, 3 of them registers, 3,498
+nets to route again. The router's first iteration reached 80% in 39 minutes at 28.7 GB with 2,932
+markers counted and had not stopped on a pin without an access point; it was then ended, since the base's
+router needs the memory. In release 1.0 the ECO's router had stopped on DRT-1231 after about 25 minutes.
+The ECO script now ends an attempt whose router stops so, and the next attempt starts from the base's
+database with the named nets' wires cleared before its only router run (``doc/eco.rst``).
+
+Run H to the end
+----------------
+
+Run H went on from global routing (commit 10a506d's tree and routing settings). The router converged to 0
+markers in seven iterations (27,043 markers after the first), in 1 h 56 min on 14 threads with a peak of
+31.5 GB.
+
+The hold stage of the original script then left one endpoint short: the chain head
+``u_array.g_lane[3].u_lane.fifo[323]`` behind ``scan_in[12]``, whose path is the port buffer (already the
+slowest flavour) and 30 um of wire, against a capture clock that arrives 69 ps after the port's reference
+register through its lane's gated FIFO row. The whole ``signoff run`` on that layout failed ``slack`` on it
+alone (-2.9 ps at SS, -0.3 ps at TT, +1.5 ps at FF) and ``goals`` on the FF figure; everything else passed,
+the clock slew at 46.5 ps. The hold stage (``flow/hold_eco.tcl``) now also repairs endpoints that are short at
+SS and, where the data path has no slower flavour left, moves the endpoint's register to a slower flavour and
+the clock buffers below its clock gate to faster ones, each swap kept only if setup does not fall and no other
+endpoint falls short. That fixed the chain head, and the second whole run passed ``slack`` in every mode and
+corner, but read the hold goal at 5.59 ps (``ring_in_data[27]`` to ``u_ring.in_data[27]``) where the
+stage's own extraction read 9.79 ps. The stage now keeps 6 ps of guard, not 2, on paths from input ports.
+
+While the flow files were being changed, ``make hold`` started the tree stage again, because
+``flow/memory_inputs.tcl``, one of that stage's inputs, had gained a procedure; it was stopped during global
+routing. The file was restored byte for byte (the procedure moved to ``flow/check_sdc.tcl``), and the stage
+keys of the tree and global-routing stages were set back to the values that the restored inputs give, which
+the stage script's own key computation confirmed. ``4_cts.odb`` is the stopped rerun's, from the same
+commands and inputs but for that procedure; the rerun inserted the same 1,799 hold buffers. Global routing,
+the router and all later stages are run H's.
+
+The third whole ``signoff run`` (``signoff run -j 10 --record``, hold stage of commit 32bfd28) ends:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 124 s
+   PASS  clocks       16 of 16 items passed, 328 s
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed, 913 s
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 87 of the die's 432 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1072 s
+   FAIL  goals        3 of 5 items passed, 0 s
+           fail die_area_um2: 41024 (at most 36900) [open: ...]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN colusa_bpd (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+The ``lock`` check was not applicable in the working tree of the run, which has no locked limits beside it;
+the release rebuild from a clean checkout runs it. The hold stage swapped 27 cells for 204 endpoints.
+
+================================= ============== ============== ==============
+figure                            release 1.0    run G          run H
+================================= ============== ============== ==============
+power on the workload (mW)        156.4          82.6           83.2
+memories, Liberty power (mW)      86.3           17.2           17.2
+clock buffers and inverters (mW)  7.6 and 0.8    4.55           5.13
+flops (mW)                        6.9            6.30           6.27
+setup at SS (ps)                  +50.9          +59.2          +34.3
+hold at FF (ps)                   +6.65          +1.99          +8.02
+hold at SS (ps)                   met            +10.5          +11.3
+static IR drop                    1.07%          0.51%          0.51%
+worst clock slew at TT (ps)       36.2           85.6           46.5
+clock skew, registers and SRAMs   59.3 ps        not run        77.9 ps
+cells in the final database       66,952         65,776         66,637
+hold cells at SRAM inputs         124            210            390
+other hold cells                  2,448          2,336          2,911
+================================= ============== ============== ==============
+
+Our own checks on run H's final database pass: scan shift (16 chains, 13,689 flops, 1,754 shift cycles on
+the final netlist), four-state reset (no unknown control output), SLVT share 6.8%, 22 SRAMs, pin access (0),
+the layout check (outline, memories, halos, pins, layers, chains) and the clock report (77.9 ps of skew
+over registers and SRAM clock pins, placement parasitics). The utilization check fails as listed in
+``signoff/pending`` (44.9%). ``tests/checks/memory_inputs/run.sh`` passed on this layout and failed as it
+must on its two bad inputs. ``runs/power_breakdown_1_1.rst`` splits run H's power; the smaller clusters
+cost 0.6 mW of clock buffers against run G.
+
+Run H's worst setup path at SS (+34.3 ps) runs from peeling's state register ``u_peel.state[2]`` to the
+enable of bank 7's write-clock gate, a clock-gating check. It follows release 1.0's worst path to bank 7's
+write data from the same engine, and now ends at the gate beside the bank's pin, which checks its enable
+against the gate's own clock edge. Repair after global routing aims at a 30 ps margin, so setup at SS sits
+near it; release 1.0 ended at +50.9 ps. No setup target is missed.

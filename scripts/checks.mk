@@ -47,7 +47,8 @@ check-clock-report:
 # Power of the whole sign-off run by kind of cell, unit and register group (a report)
 power-breakdown:
 	$(OPENROAD_PYTHON) scripts/power_breakdown.py -- --odb $(CHECKS_ODB) --power $(CHECKS_POWER_RUN)/power \
-	  --report $(CHECKS_POWER_RUN)/report.json --limits signoff/colusa_bpd.limits.toml $(if $(POWER_OUT),--out $(POWER_OUT))
+	  --report $(CHECKS_POWER_RUN)/report.json --limits signoff/colusa_bpd.limits.toml $(if $(POWER_OUT),--out $(POWER_OUT)) \
+	  $(if $(POWER_LABEL),--label '$(POWER_LABEL)')
 
 checks-selftest:
 	@status=0; \
@@ -58,6 +59,7 @@ checks-selftest:
 	tests/checks/pin_access/run.sh $(CHECKS_ROUTED) $(CHECKS_ROUTE_LOG) $(CHECKS_DRC) || status=1; \
 	tests/checks/clock_report/run.sh $(CHECKS_ODB) $(CHECKS_SDC) || status=1; \
 	tests/checks/drc_summary/run.sh $(CHECKS_ROUTED) $(CHECKS_DRC) || status=1; \
+	tests/checks/memory_inputs/run.sh $(CHECKS_ODB) $(RESULTS)/5_4_hold.sdc || status=1; \
 	tests/checks/power_breakdown/run.sh $(CHECKS_ODB) $(CHECKS_POWER_RUN)/power $(CHECKS_POWER_RUN)/report.json \
 	  signoff/colusa_bpd.limits.toml || status=1; \
 	exit $$status
