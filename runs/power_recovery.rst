@@ -335,7 +335,7 @@ the stage script's own key computation confirmed. ``4_cts.odb`` is the stopped r
 commands and inputs but for that procedure; the rerun inserted the same 1,799 hold buffers. Global routing,
 the router and all later stages are run H's.
 
-The third whole ``signoff run`` (``signoff run -j 10 --record``, hold stage of commit 32bfd28) ends:
+The third whole ``signoff run`` (``signoff run -j 10 --record``, hold stage of commit 28fd12c) ends:
 
 .. code-block:: text
 

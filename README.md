@@ -9,7 +9,7 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 ![Layout](runs/colusa_bpd_1_1.png)
 
-The picture is the final base database of release 1.1's working build (run H, flow of commit 32bfd28,
+The picture is the final base database of release 1.1's working build (run H, flow of commit 28fd12c,
 `runs/power_recovery.rst`). Release 1.0's is `runs/colusa_bpd.png`.
 
 **State: release 1.1 is in progress and release 1.0 (commit 22da0bb) is the last release. The design is not
@@ -23,7 +23,7 @@ from a clean checkout, and the change order has not yet been run to its end on i
 
 ## Release 1.1 in progress
 
-Figures from the whole `signoff run` of the working build (run H, flow of commit 32bfd28), our own checks on
+Figures from the whole `signoff run` of the working build (run H, flow of commit 28fd12c), our own checks on
 it, and our own power split (`runs/power_breakdown_1_1.rst`). Targets that did not move from release 1.0 are
 in the next section. The earlier working build, run G, had missed the clock slew limit (85.6 ps) and the hold
 goal (+2.0 ps); `runs/power_recovery.rst` gives their causes and fixes.
