@@ -158,9 +158,8 @@ ECO_FLOW := $(abspath build/eco/flow)
 ECO_SYNTH := $(ECO_FLOW)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
-ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
 
-.PHONY: eco eco-synth eco-apply eco-apply-run eco-setup eco-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-prove eco-scan eco-lock eco-bench \
+.PHONY: eco eco-synth eco-apply eco-apply-run eco-setup eco-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-scan eco-lock eco-bench \
   signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
@@ -214,11 +213,12 @@ eco: eco-setup
 	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-setup.key -- \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
-# Disturbance against the specification's limit, equivalence with the synthesized revision, and a shift
-# through the revision's chains. Every check runs, and the target fails if any of them failed.
+# Disturbance against the specification's limit and a shift through the revision's chains; sign-off's
+# equiv check judges equivalence with the synthesized revision. Every check runs, and the target fails if
+# any of them failed.
 eco-checks: eco
 	@status=0; \
-	for check in eco-count eco-prove eco-scan; do \
+	for check in eco-count eco-scan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -228,10 +228,6 @@ eco-count:
 
 eco-count-selftest:
 	tests/checks/eco_count/run.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
-
-eco-prove:
-	ECO_GOLD=$(ECO_SYNTH)/1_2_yosys.v ECO_GATE=$(ECO_RESULTS)/6_final.v ECO_LIBERTY='$(ECO_LIBERTY)' \
-	  yosys -c eco/prove_eco.tcl
 
 eco-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \

@@ -451,7 +451,7 @@ def tcl_word(text):
 # stand for each other. From each register or macro input whose function changed, we follow the base's gates
 # down while the revision has a gate of the same function there, and change the logic at the lowest such
 # point: with a multiplexer where the change depends on one new register, otherwise with a copy of the
-# revision's gates. Simulation only guides the choices; eco/prove_eco.tcl proves the written netlist.
+# revision's gates. Simulation only guides the choices; sign-off's equiv check judges the written netlist.
 class Patch:
     def __init__(self, base, revision, library, scan_flop, cofactors, stop_at):
         self.base = base

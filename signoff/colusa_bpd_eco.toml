@@ -16,9 +16,11 @@ gds = "build/flow/results/asap7/colusa_bpd/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/colusa_bpd/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_peel_force_sync.stage*", "u_ring.ctrl_peel_force*", "_062178_", "_062179_", "_062180_", "_062181_",
-  "_062182_"]
-reason = "the three registers that the change order adds join existing clock leaves; the five gates that it no longer needs are removed (eco/apply_change.tcl, doc/eco.rst)"
+# The removed cells carry the base netlist's generated names, which change with each base build: eco/logic_patch.py
+# lists them in the flow's eco_edits.tcl, and the check's 'listed' item fails on a name here that matches no change.
+except = ["u_peel_force_sync.stage*", "u_ring.ctrl_peel_force*", "_062558_", "_062559_", "_062560_", "_062561_",
+  "_062562_", "place5301"]
+reason = "the three registers that the change order adds join existing clock leaves; the five gates and the one placement buffer that it no longer needs are removed (eco/apply_change.tcl, doc/eco.rst)"
 
 # The PEEL_FORCE bit of CTRL, from the ring domain into the core through bpd_sync_load, whose second stage
 # takes the first only at a window start (specification, change order; review row R5)
