@@ -8,11 +8,10 @@ The RTL, model, bench, cases and specification of the revision are ``eco/change_
 ``make eco-tree`` applies to a copy of the repository in ``build/eco/tree``. The revision's plan and
 interface (in that copy) give the rule, its timing and its review.
 
-The figures in this document are release 1.0's, from the change order on release 1.0's base. Release 1.1
-changes the base's clocking (``runs/power_recovery.rst``), and the patch has been brought up to date for it,
-but the ECO has not yet been run to its end on the 1.1 base. A trial on the 1.1 working build's run G added
-296 cells, 3 of them registers, and its router was ended at 80% of its first iteration, without having
-stopped on a pin without an access point (``runs/power_recovery.rst``).
+The figures in the first sections below are release 1.1's: the change order made with ``make eco`` on the
+final base database of the 1.1 working build (run H, flow of commit 28fd12c), with the patch brought up to
+date for 1.1's clocking, and the revision's whole ``signoff run`` from that build
+(``runs/eco_signoff_1_1.rst``). Release 1.0's change order, on release 1.0's base, follows at the end.
 
 How the ECO is made
 ===================
@@ -49,8 +48,123 @@ were merged by synthesis into the bank logic, and their gates cannot be matched 
 revision's, so the patch multiplexes each of the 321 changed macro and register inputs at the lowest
 point that it can match, with strong select gates that each serve two multiplexers.
 
-What the ECO changed
-====================
+What the ECO changed (release 1.1)
+==================================
+
+The logic patch changes 321 of the 16,490 register, macro and port inputs (the banks' write data and
+enables, as in 1.0): 294 gates and 3 registers added, 309 pins rewired and 6 cells removed, and every
+register, macro and port input agrees with the revision's netlist on the 2,560 value patterns. The script
+changed the base's final database as follows (``make eco-count``, ``eco/count_changes.py``, which fails
+above 400 and was seen to fail on a copy with 401 cells moved):
+
+================================== ========= ===================================================
+instances                          count     which
+================================== ========= ===================================================
+added                              297       294 gates (``eco_*``) and 3 registers
+moved                              0
+removed                            6         ``_062558_`` to ``_062562_``, gates that the patch no
+                                             longer needs, and ``place5301``, a buffer from
+                                             placement on a net that the patch rebuilds
+counted against the limit of 400   303       added, moved and removed together
+resized (threshold voltage)        21        the setup swaps below; same place, same footprint
+fill added and removed             1,018,    not counted (see below)
+                                   853
+nets routed again                  4,683     sign-off's ``frozen`` figure
+================================== ========= ===================================================
+
+The removed cells carry the base netlist's generated names, which change with every base synthesis, so
+``frozen.except`` in ``signoff/colusa_bpd_eco.toml`` names them for the 1.1 base; the check's ``listed`` item
+fails on a listed name that matches no change, as it did on 1.0's names in this revision's first whole run.
+
+Fill is counted apart, as in 1.0: 853 of the base's 137,581 fill cells were taken out where new cells went,
+and 1,018 new ones filled the gaps beside them. Sign-off's ``frozen`` check agrees on the logic (297 added,
+6 removed, 0 moved) and does not count fill.
+
+The three new registers joined existing leaf nets of the clock trees and existing chains of their own
+clock, so no clock buffer was added and the chain count stays 16:
+
+============================================ =================================== ======= =====================================
+register                                     leaf net                            chain   after
+============================================ =================================== ======= =====================================
+``u_peel_force_sync.stage[0]``, ``stage[1]`` ``clknet_leaf_82_clk_regs``         12      ``u_array.g_lane[2].u_lane.``
+                                                                                         ``chk_layer_q[0]``
+``u_ring.ctrl_peel_force``                   ``clknet_4_9__leaf_ring_clk_regs``  15      ``u_ring.sched_error``
+============================================ =================================== ======= =====================================
+
+The synchronizer's two stages sit together and in order, 9.4 um from the leaf's driver.
+
+Routing and timing (release 1.1)
+================================
+
+3,553 nets lost their wires: those whose pins changed and the signal nets of the 2,352 cells within 1 um of
+a new cell. The router's single run routed them and kept every other wire. It did not stop on a pin without
+an access point, so ``make eco-apply`` needed one attempt, and it converged to 0 markers in five
+iterations (4,322, 312, 180, 5, 0) in 1 h 2 min on 14 threads, with a peak of 32.8 GB.
+
+With its own extraction the routed ECO had -187.5 ps of setup (TNS -6,402 ps, 135 endpoints under 10 ps),
+all on the banks' write data. The patch's multiplexers sit ahead of the hold cells that the base put on the
+memories' inputs (1.1 keeps 20 ps of hold margin there, ``runs/power_recovery.rst``), and the worst paths,
+into bank 5 and bank 4, are repair's and peeling's state registers through those cells.
+``eco/setup_swaps.tcl`` moved the cells of each path under 10 ps to a faster threshold voltage, keeping
+10 ps of hold through each swapped cell: 30 swaps on 21 cells (registers ``u_peel.state[2]``,
+``u_repair.state[0]`` and ``u_repair.selection[0][2]`` from LVT to SLVT; hold cells from RVT to LVT;
+gates and placement buffers one flavour faster, a few cells a second time) took setup to +10.34 ps and left hold at +7.77 ps, with the
+same extraction. No cell moved and no wire changed.
+
+The table compares the whole sign-off runs of the base and of the revision, with extracted parasitics
+(run H's third whole run, ``runs/power_recovery.rst``, and ``runs/eco_signoff_1_1.rst``):
+
+====== ====== ================== ==================
+mode   corner setup, base -> ECO hold, base -> ECO
+====== ====== ================== ==================
+func   SS     +34.3 -> +10.3 ps  +11.27 -> +11.31 ps
+func   TT     +249.6 -> +251.0   +9.44 -> +10.91
+func   FF     +334.0 -> +333.0   +8.02 -> +7.51
+shift  SS     +4,998 -> +4,998   +11.27 -> +11.31
+shift  TT     +5,150 -> +5,151   +9.44 -> +10.91
+shift  FF     +5,234 -> +5,233   +8.02 -> +7.51
+====== ====== ================== ==================
+
+The revision's worst setup path runs from repair's ``u_repair.state[0]`` into bank 4's ``wdata_in[3]``
+through the new multiplexers; its worst hold path at every corner is ``scan_in[12]`` to the chain head
+``g_lane[3].u_lane.fifo[323]``. Hold at FF stays above the 6 ps goal. Setup at SS is met with 10 ps to
+spare, less than the base's 34 ps: the ECO keeps the base's hold cells on the memory inputs, and the
+swaps stop at their 10 ps target.
+
+Equivalence (release 1.1)
+=========================
+
+Sign-off's ``equiv`` check holds the ECO's final netlist to the revision's synthesized netlist and proves
+all six of its items: 100 outputs, the next states of 13,723 registers, 13,692 clocks and resets, and 1,947
+macro inputs, with ``scan_en`` at 0. Its ``rtl`` check holds the netlist to the patched RTL and passes. The
+``tool:`` row that release 1.0 carried for 32 undecided next states (below) left ``signoff/pending`` with
+this run, and the project's own miter proof that stood in for it was taken out.
+
+Scan and checks
+===============
+
+The scan shift simulation passes through all 16 chains of the ECO's final netlist with the chain order
+that the script wrote (``make eco-scan``). The crossing check finds the new crossing, the PEEL_FORCE bit
+into its synchronizer, and passes it as listed in ``signoff/colusa_bpd_eco.toml``.
+
+Sign-off (release 1.1)
+======================
+
+The revision's whole ``signoff run`` on the 1.1 working build (``runs/eco_signoff_1_1.rst``) ended SIGNOFF
+FAIL with 26 checks passed and three failed, each on the configuration rather than the layout: ``frozen``
+(``frozen.except`` still named 1.0's removed gates), ``goals`` (the pending power row for the revision, which
+now meets the goal at 83.19 mW, had to go) and ``record`` (the figures had not been recorded). The
+configuration and ``signoff/pending`` were corrected for the release rebuild; ``goals`` stays open on the
+die area, which ``signoff/pending`` lists.
+
+Release 1.0's change order
+==========================
+
+The figures of this section are release 1.0's (commit 22da0bb), from the change order on release 1.0's
+base.
+
+What the ECO changed (release 1.0)
+----------------------------------
 
 The script changed the base's final database as follows (``make eco-count``, ``eco/count_changes.py``,
 which fails above 400 and was seen to fail on a copy with 401 cells moved):
@@ -89,8 +203,8 @@ Chain 12 follows ``u_ctrl.u_config.serve_tag[0]`` (position 267) and grows to 87
 follows ``u_ring.refused[3]`` (position 87) and grows to 665. The synchronizer's two stages sit together
 and in order.
 
-Routing and timing
-==================
+Routing and timing (release 1.0)
+--------------------------------
 
 The router routed the 3,268 nets that lost their wires and kept every other one. Like the hold stage of the
 base, it stopped once on DRT-1231 at ``u_ingest.syndrome_mask[69]``'s scan enable pin, a net that the ECO
@@ -124,39 +238,25 @@ shift  FF     +5,216 -> +5,216   +6.65 -> +6.80
 The revision's worst setup path runs from the write crossbar's ``valid_q[1]`` into bank 0's
 ``wdata_in[4]``, through the new multiplexers; its worst hold path is the base's, ``ring_in_data[12]``.
 
-Equivalence
-===========
+Equivalence (release 1.0)
+-------------------------
 
-``eco/prove_eco.tcl`` (``make eco-prove``) builds the combinational miter of the ECO's final netlist and
-the revision's synthesized netlist, with registers cut and matched by name, and ABC proves it:
+Sign-off's ``rtl`` check held release 1.0's ECO netlist to the patched RTL and passed. Its ``equiv`` check
+held it to the revision's synthesized netlist and proved the outputs, clocks, resets and the 1,947 macro
+inputs, but left the next states of the 32 ``u_repair.solution`` registers undecided, the GF(2)
+elimination, which the ECO did not touch and which synthesis built differently in the two netlists. The row
+stood in ``signoff/pending`` with a reason that started with ``tool:``, and a combinational miter of the two
+netlists, registers cut and matched by name, proved by ABC, stood in for it (``RESULT eco_equivalence:
+PASS``); that stand-in was taken out in release 1.1, whose netlists ``equiv`` proves whole.
 
-.. code-block:: text
-
-   RESULT eco_equivalence: PASS, the netlists are equivalent
-
-Sign-off's ``rtl`` check holds the ECO's final netlist to the patched RTL and passes. Its ``equiv`` check
-holds it to the revision's synthesized netlist and proves the outputs, clocks, resets and the 1,947 macro
-inputs, but leaves the next states of the 32 ``u_repair.solution`` registers undecided. That logic is the
-GF(2) elimination, which the ECO did not touch and which synthesis built differently in the two netlists.
-The row stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make eco-prove``
-stands in for it.
-
-A longer time-out would not decide them. The command leaves its remaining cases as an AIG in its run
+A longer time-out would not have decided them. The command leaves its remaining cases as an AIG in its run
 folder (``equiv/abc.aig``: 14,819 inputs, 14,331 outputs, 1,632 AND nodes) with the ABC script it ran on
 them (``&st; &fraig -x -C 50000; &sat -a -z -C 50000``). That script, run alone on the AIG of the retry
 under signoff 1.6d without the command's time-out, ended after 36 min 30 s on one thread with the AIG
-unchanged: no output proved, no counterexample written. Raising the configuration's ``patience`` would
-therefore only make the run longer, and it was not raised.
+unchanged: no output proved, no counterexample written.
 
-Scan and checks
-===============
-
-The scan shift simulation passes through all 16 chains of the ECO's final netlist with the chain order
-that the script wrote (``make eco-scan``). The crossing check finds the new crossing, the PEEL_FORCE bit
-into its synchronizer, and passes it as listed in ``signoff/colusa_bpd_eco.toml``.
-
-Sign-off
-========
+Sign-off (release 1.0)
+----------------------
 
 The revision's second whole ``signoff run`` (commit 3719a96, ``runs/eco_signoff.rst``) ends SIGNOFF OPEN:
 26 checks pass, ``frozen`` among them with 7 of 7 items, and two are open on rows of ``signoff/pending``,

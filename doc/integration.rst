@@ -262,9 +262,9 @@ changed, its slack before and after, and the result of its sign-off run.
 Open items and what the passes rest on
 ======================================
 
-Five misses stand in ``signoff/pending``. Three come from the upright check-list RAM (see `Outline`_), one
-is the sign-off command's undecided equivalence of the change-order revision, and one is that revision's
-workload power, measured only on release 1.0's base.
+Three misses stand in ``signoff/pending``, all from the upright check-list RAM (see `Outline`_). The
+change-order revision's power and equivalence rows of release 1.0 left the list with the change order on
+the 1.1 base, which draws 83.19 mW and whose netlist ``equiv`` proves whole (``doc/eco.rst``).
 
 ===================================== =============================================================
 key                                   miss
@@ -273,11 +273,6 @@ key                                   miss
 ``utilization``                       starting utilization under the specification's 50% (figure
                                       below)
 ``colusa_bpd_eco:goals:die_area_um2`` the same die in the change-order revision
-``colusa_bpd_eco:equiv:registers``    ``tool:`` 32 next states of ``u_repair.solution`` left
-                                      undecided against the revision's synthesized netlist; our miter
-                                      proof (``make eco-prove``) passes (``doc/eco.rst``)
-``colusa_bpd_eco:goals:power_mw``     156.4 mW against the 120 mW goal, on release 1.0's base; not
-                                      yet rebuilt on the 1.1 base
 ===================================== =============================================================
 
 Neither revision is signed off. Releases are named by commit, and release 1.0 is commit 22da0bb. Release

@@ -82,25 +82,26 @@ working build (run H), and still the change-order revision's from release 1.0.
 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision: its RTL,
 model, bench and specification are `eco/change_order.patch`, and `make eco` applies it as an ECO script on the
-final base database (`doc/eco.rst`). Figures from release 1.0's rebuild, SIGNOFF OPEN (commit 22da0bb,
-`runs/release_1_0.rst`), which equal those of the revision's second whole `signoff run` on the working build
-(commit 3719a96; `runs/eco_signoff.rst`, `runs/eco_signoff_report.txt`), and our own checks:
+final base database (`doc/eco.rst`). Figures of release 1.1's change order, made on the 1.1 working build
+(run H), from the revision's whole `signoff run` there (`runs/eco_signoff_1_1.rst`) and our own checks:
 
-| target | specification | measured | where |
-|---|---|---|---|
-| disturbance | at most 400 instances added or moved | 245 (240 added, 0 moved, 5 removed); fill apart: 643 added, 526 removed, which counted would exceed 400 | `eco/count_changes.py`, `signoff run` (frozen) |
-| frozen base | macros, pins, clock tree, placement | ports, pins, pin order, outline, clock tree and placement unchanged but for the listed new registers and removed gates | `signoff run` (frozen) |
-| new flops | on existing clock leaves and scan chains | 3, on existing leaf nets, in chains 12 and 15; no clock buffer added | `eco/apply_change.tcl` |
-| equivalence | proved equal to the patched RTL | our miter proof PASS; `rtl` passes; `equiv` leaves 32 `u_repair.solution` next states undecided (listed, `tool:`) | `make eco-prove`, `signoff run` |
-| setup, SS | 1.0 GHz | +32.3 ps after 7 threshold-voltage swaps (-32.6 ps as routed) | `signoff run` (slack) |
-| hold, FF | 6 ps goal | +6.80 ps | `signoff run` (slack, goals) |
-| bench | every run passes | 16 of 16 items, with `+test=peel_force` | `signoff run` (bench) |
-| DRC | no violation | no judged marker in the 87 of the die's 432 windows that the command's default draw judged on the revision's final GDS. The other 345 were not judged | `signoff run` (drc) |
+| target | specification | release 1.0 | release 1.1, on run H | where |
+|---|---|---|---|---|
+| disturbance | at most 400 instances added or moved | 245 (240 added, 5 removed) | 303 (297 added, 0 moved, 6 removed); fill apart: 1,018 added, 853 removed, which counted would exceed 400 | `eco/count_changes.py`, `signoff run` (frozen) |
+| frozen base | macros, pins, clock tree, placement | unchanged but for the listed cells | ports, pins, pin order, outline, clock tree and placement unchanged but for the three new registers and six removed cells, once `frozen.except` names the 1.1 base's removed cells | `signoff run` (frozen) |
+| new flops | on existing clock leaves and scan chains | 3, chains 12 and 15 | 3, on existing leaf nets, in chains 12 and 15; no clock buffer added; shift passes through all 16 chains | `eco/apply_change.tcl`, `make eco-scan` |
+| router | no marker, one converging run | stopped on DRT-1231; its second run kept 1,326 markers | **one run, 0 markers** after five iterations (1 h 2 min) | `eco/apply_change.tcl` log |
+| equivalence | proved equal to the synthesized revision | 32 next states undecided (`tool:` row) | **`equiv` proves all six items**; `rtl` passes | `signoff run` (equiv, rtl) |
+| setup, SS | 1.0 GHz | +32.3 ps | +10.3 ps after 30 threshold-voltage swaps on 21 cells (-187.5 ps as routed) | `signoff run` (slack) |
+| hold, FF | 6 ps goal | +6.80 ps | +7.51 ps | `signoff run` (slack, goals) |
+| power on the workload, TT | at most 120 mW (goal) | 156.4 mW | **83.19 mW, met** | `signoff run` (power, goals) |
+| bench | every run passes | 16 of 16 items | 16 of 16 items, with `+test=peel_force` | `signoff run` (bench) |
 
-Open there: `goals` on the die area (`colusa_bpd_eco:goals:die_area_um2`) and `equiv` on the 32 undecided
-`u_repair.solution` next states (`colusa_bpd_eco:equiv:registers`, `tool:`). The first whole run had failed
-on `frozen` as well, through an exception for fill that matched nothing; that exception is gone. The revision's
-hand-off views were written by `make handoff-eco` from this layout.
+That whole run ended SIGNOFF FAIL on three checks, each a fault of the configuration rather than of the
+layout: `frozen.except` still named release 1.0's removed gates, the revision's pending power row had to go,
+and its figures were not recorded. The first two are corrected; the release rebuild records the figures. The
+die area stays open on its row. Release 1.0's change-order figures are in `doc/eco.rst` and
+`runs/release_1_0.rst`.
 
 ## Releases
 
@@ -139,9 +140,9 @@ Open:
   and `ce_in`), which lie 24 nm from the end of a 96 nm supply strip on M4 in its LEF, so no choice of
   connected bits lets the RAM turn. The pin-access trials of `runs/first_full_pass.rst` each reported one
   DRT-0073 per memory, an error that ends pin access, so they show nothing about the other pins.
-- The change-order revision: `equiv` leaves 32 next states undecided (`tool:` row; `make eco-prove` stands
-  in). Retried in the release rebuild with the same result; the command's own ABC script, run on its
-  remaining cases without a time-out, proves none of them in 36 minutes (`doc/eco.rst`). Fill is left out of the ECO's count of 400, a reading of the limit that `doc/eco.rst` states.
+- The change-order revision: fill is left out of the ECO's count of 400, a reading of the limit that
+  `doc/eco.rst` states. Its setup at SS is +10.3 ps, against the base's +34.3 ps: the patch's multiplexers
+  sit ahead of the base's hold cells on the memory inputs.
 - DRC: on each final GDS of release 1.0 the command's default draw judged 87 of the die's 432 windows, and
   the other 345 were not judged (`runs/final_signoff.rst`, `runs/eco_signoff.rst`). The base's `--seed` draws
   judged 161 more windows, but on full pass 7's GDS, which differs from the final one in ten cell
@@ -158,8 +159,6 @@ Open:
   `make eco-lock` fails in a checkout that has no locked copy beside it, since its run then judges nothing
   (the whole runs' `lock` is not applicable there; in the working folder it passes for both configurations).
   The two sign-off runs' lines interleave in that log (`make -O` does not group recipes that call make).
-- The ECO's router stopped each time on DRT-1231 at one untouched scan-enable pin and carried the first
-  attempt's markers through its second one; sign-off's routing check finds the layout clean.
 
 What the passes rest on, in the sign-off command's own notes: the memories are black boxes taken as their LEF
 pins in DRC and LVS, with typical-only timing views (paths through them are estimates), and their power is their placeholder Liberty power plus the specification's estimates;
@@ -220,5 +219,5 @@ KLayout, Verilator 5, Icarus Verilog (four-state check), Python 3 and GNU make.
 | `make cases` | regenerate `tests/cases` from the model |
 | `make eco-tree` | a copy of the tracked files with `eco/change_order.patch` applied, in `build/eco/tree` |
 | `make eco` | the change-order revision: synthesis of the tree, the ECO on the base database, setup swaps, finish and GDS |
-| `make eco-count`, `make eco-prove`, `make eco-scan` | the ECO's disturbance count, equivalence proof and scan shift |
+| `make eco-count`, `make eco-scan` | the ECO's disturbance count and scan shift |
 | `make hold` | the hold stage on the routed base (threshold-voltage swaps) |
