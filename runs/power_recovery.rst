@@ -386,3 +386,28 @@ enable of bank 7's write-clock gate, a clock-gating check. It follows release 1.
 write data from the same engine, and now ends at the gate beside the bank's pin, which checks its enable
 against the gate's own clock edge. Repair after global routing aims at a 30 ps margin, so setup at SS sits
 near it; release 1.0 ended at +50.9 ps. No setup target is missed.
+
+Port hold: the flow's figure against sign-off's
+-----------------------------------------------
+
+Run H's second whole run read ``ring_in_data[27]`` to ``u_ring.in_data[27]`` at +5.59 ps at FF, where an
+OpenROAD session on the same layout with the flow's final constraints (``6_final.sdc``) and the flow's
+extraction read +9.79 ps. The extraction is not the cause: the flow's ``6_final.spef`` of run H's final
+layout equals the sign-off command's ``FF.spef`` byte for byte but for its date line, and one-corner and
+two-corner sessions on that layout, with the command's libraries or the platform's, with the functional or
+the flow's constraints, all read +8.72 to +8.76 ps for the path, against sign-off's +8.72.
+
+The cause is the register that the port's budget refers to. Input and output delays refer to the clock
+pin of the register nearest the clock's mean arrival (``at_mean_arrival``, ``signoff help timing``). The
+sign-off command chooses it at each corner on the extracted layout: ``u_ring.u_fifo.g_entry[6].word[16]``
+at FF, ``g_entry[0].word[2]`` at TT and ``g_entry[0].word[19]`` at SS. The flow chooses one register for
+every corner, and the hold stage chose it in its two-corner session before its own swaps, which make some
+clock buffers below clock gates faster; the constraints that it writes (``5_4_hold.sdc``, then
+``5_route.sdc`` and ``6_final.sdc``) keep ``g_entry[1].word[10]``. At FF that register's clock arrived at
+113.4 ps and sign-off's at 109.2 ps, so the flow launched the port's data 4.2 ps later and read hold 4.2 ps
+better. On the final layout the flow's constraints, read again, choose ``g_entry[4].word[7]``, whose FF
+arrival is within 0.1 ps of sign-off's choice.
+
+The hold stage's 6 ps guard on paths from input ports covers this. The fix that would remove the guard, not
+made in this release, is to judge port paths in the hold stage one corner at a time, with the reference
+chosen again after the swaps, as sign-off does.

@@ -135,6 +135,11 @@ Open:
   and were not addressed; ordering scan leaves by clock arrival removed 565 scan-link hold cells but cost 1,106
   slew buffers and was dropped. The tree stage's database of run H was written a second time by an unintended
   rerun of that stage with unchanged function (`runs/power_recovery.rst`).
+- Port hold: the flow chooses one port-budget reference register for all corners, in the hold stage before
+  its clock-buffer swaps, where sign-off chooses one at each corner on the final layout. In run H's second
+  whole run that made the flow read `ring_in_data[27]` 4.2 ps better than sign-off at FF; the extraction was
+  the same. The hold stage's 6 ps guard on port paths covers it; judging port paths one corner at a time
+  after the swaps would remove the need (`runs/power_recovery.rst`, "Port hold").
 - Die area and starting utilization (`signoff/pending`): the upright check-list RAM sets the core height.
   Turned, it has no legal access to 35 of its signal pins (among them `wd_in[0]`, `addr_in[0]`, `addr_in[8]`
   and `ce_in`), which lie 24 nm from the end of a 96 nm supply strip on M4 in its LEF, so no choice of
