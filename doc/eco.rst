@@ -157,6 +157,12 @@ now meets the goal at 83.19 mW, had to go) and ``record`` (the figures had not b
 configuration and ``signoff/pending`` were corrected for the release rebuild; ``goals`` stays open on the
 die area, which ``signoff/pending`` lists.
 
+Release 1.1's rebuild from a clean checkout of commit e89c0ab (``runs/release_1_1.rst``) produced the same
+final database and netlist of the revision byte for byte, with the same router history (one attempt, 0
+markers) and the same setup swaps. Its whole run ends SIGNOFF OPEN: 27 checks pass, ``frozen`` with 7 of 7
+items and ``equiv`` with 6 of 6 among them, and ``goals`` is open on the die area alone. Under the release
+bars (``make release-check``) that open item fails the run.
+
 Release 1.0's change order
 ==========================
 

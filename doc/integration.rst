@@ -207,8 +207,7 @@ accesses.
 The split of the workload power, by the sign-off power check's ``power/instances.tsv``:
 
 =========================================== =================== =====================
-part                                        release 1.0 (mW)    1.1 working build
-                                                                (mW, not released)
+part                                        release 1.0 (mW)    release 1.1 (mW)
 =========================================== =================== =====================
 memories, the requirements' estimates       52.0                52.0
 memories, the kit's views' internal power   86.3                17.2
@@ -219,11 +218,12 @@ logic, clock gates, hold and delay cells    2.8                 2.6
 total                                       156.4               83.2
 =========================================== =================== =====================
 
-Release 1.0 (commit 22da0bb) is the released figure, so the controller's budget for four decoders is
-626 mW on this workload. The 1.1 column comes from the working build of release 1.1 (run H in
-``runs/power_recovery.rst``, ``runs/power_breakdown_1_1.rst``), which meets the 120 mW goal and release
-1.0's other targets (SIGNOFF OPEN on the die area only) but has not been rebuilt from a clean checkout and is
-not released; its four copies would draw 333 mW.
+Release 1.1 (commit e89c0ab, rebuilt from a clean checkout, ``runs/release_1_1.rst``) draws 83.2 mW on this
+workload in both revisions (base 83.16 mW, change order 83.19 mW), under the 120 mW goal, so the controller's
+budget for four decoders is 333 mW on this workload, against 626 mW for release 1.0 (commit 22da0bb). The
+split above is from release 1.1's working build, run H (``runs/power_breakdown_1_1.rst``), whose final
+database the release rebuilt byte for byte. Neither release is signed off: both end SIGNOFF OPEN on the
+die-area goal alone.
 
 The static drop limit of 2% per rail covers the whole path from the controller's supply down to the
 cells, and the drops of the two levels add. The block's own drop is measured at that power with ideal
@@ -275,9 +275,10 @@ key                                   miss
 ``colusa_bpd_eco:goals:die_area_um2`` the same die in the change-order revision
 ===================================== =============================================================
 
-Neither revision is signed off. Releases are named by commit, and release 1.0 is commit 22da0bb. Release
-1.1's working build (run H) is open on the die area alone (``runs/power_recovery.rst``). Under the
-release bars both revisions fail on these open items (``runs/release_check.rst``, ``runs/release_1_0.rst``).
+Neither revision is signed off. Releases are named by commit: release 1.0 is commit 22da0bb and release
+1.1 is commit e89c0ab. In release 1.1 both revisions are open on the die area alone. Under the release bars
+both revisions of both releases fail on their open items (``runs/release_1_1.rst``,
+``runs/release_1_0.rst``).
 
 The sign-off passes rest on the following, as the sign-off command notes them:
 

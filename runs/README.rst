@@ -43,6 +43,8 @@ release 1.0 ECO         clean rebuild, sign-off     +32.3     0        +6.8     
 1.1 trial H2            global route                +31.0     0        +9.6        0          n/a     n/a          n/a     power_recovery
 1.1 run H final         GDS, whole sign-off run     +34.3     0        +8.0        0          0       n/a          66,637  power_recovery
 1.1 ECO on run H        GDS, whole sign-off run     +10.3     0        +7.5        n/a        0       19,285       66,928  eco_signoff_1_1
+release 1.1 base        clean rebuild, sign-off     +34.3     0        +8.0        0          0       19,245       66,637  release_1_1
+release 1.1 ECO         clean rebuild, sign-off     +10.3     0        +7.5        n/a        0       19,285       66,928  release_1_1
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -66,11 +68,10 @@ its setup swaps; both give the sign-off command's slack. The two release 1.0 row
 22da0bb; their databases equal the final base's and the change-order ECO's byte for byte. The 1.1 rows are the power recovery's trials:
 at the clock tree they give the slack after the tree's repair with placement parasitics, and at global
 route the flow's slack after its repair there. Run G's final row gives the sign-off command's slack, the
-router's markers once it converged, and standard cells (fill and taps left out, 10,095 um2) and macros. Run H's final row gives the sign-off command's slack (SIGNOFF OPEN on the die area only) and the router's markers once it converged; its area was not taken. The ECO on run H is the change-order revision made on run H's final base, with its setup swaps: the sign-off command's slack (SIGNOFF FAIL on its configuration, ``eco_signoff_1_1.rst``), the router's markers at the end of its one run, and standard cells (fill and taps left out) and macros.
+router's markers once it converged, and standard cells (fill and taps left out, 10,095 um2) and macros. Run H's final row gives the sign-off command's slack (SIGNOFF OPEN on the die area only) and the router's markers once it converged; its area was not taken. The ECO on run H is the change-order revision made on run H's final base, with its setup swaps: the sign-off command's slack (SIGNOFF FAIL on its configuration, ``eco_signoff_1_1.rst``), the router's markers at the end of its one run, and standard cells (fill and taps left out) and macros. The two release 1.1 rows are both revisions rebuilt from a clean checkout of commit e89c0ab; their databases equal run H's final base and the ECO on it byte for byte, and their area is standard cells (fill and taps left out) and macros.
 
-Report excerpts kept here: ``release_1_0.rst`` and ``release_1_0_report.txt`` (the release rebuild, both verdicts and the release bars), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
+Report excerpts kept here: ``release_1_1.rst`` and ``release_1_1_report.txt`` (release 1.1's rebuild, both verdicts and the release bars), ``release_1_0.rst`` and ``release_1_0_report.txt`` (release 1.0's rebuild, likewise), ``eco_signoff_1_1.rst`` (the change order's first whole run on the 1.1 working build), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
 command's output on full passes 4 and 6), ``restitch_signoff_report.txt`` (the same on full pass 7), ``signoff.csv``
-(the main figures written by ``signoff run --record``: the base's from release 1.1's working build, run H, and
-the change-order revision's from release 1.0) and ``colusa_bpd.png`` (the final
+(the main figures written by ``signoff run --record``: both revisions' from release 1.1's rebuild) and ``colusa_bpd.png`` (the final
 base database).

@@ -18,16 +18,16 @@ colusa_bpd,wire_length_um,496444
 colusa_bpd_eco,bench_cycles,81925
 colusa_bpd_eco,bench_iteration_cycles,592
 colusa_bpd_eco,bench_peel_check_cycles,8
-colusa_bpd_eco,cell_area_um2,10306.2
+colusa_bpd_eco,cell_area_um2,10232.7
 colusa_bpd_eco,core_area_um2,39267.5
 colusa_bpd_eco,die_area_um2,41023.6
 colusa_bpd_eco,excepted_endpoints,848
 colusa_bpd_eco,exceptions,14
-colusa_bpd_eco,hold_slack_ns,0.006797
+colusa_bpd_eco,hold_slack_ns,0.007506
 colusa_bpd_eco,max_delays_ns,11
 colusa_bpd_eco,period_ns,1
-colusa_bpd_eco,power_mw,156.411
-colusa_bpd_eco,setup_slack_ns,0.032274
-colusa_bpd_eco,synth_cells,63799
-colusa_bpd_eco,timed_endpoints,59308
-colusa_bpd_eco,wire_length_um,497982
+colusa_bpd_eco,power_mw,83.1884
+colusa_bpd_eco,setup_slack_ns,0.010339
+colusa_bpd_eco,synth_cells,63641
+colusa_bpd_eco,timed_endpoints,59380
+colusa_bpd_eco,wire_length_um,499777

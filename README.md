@@ -9,26 +9,28 @@ level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
 ![Layout](runs/colusa_bpd_1_1.png)
 
-The picture is the final base database of release 1.1's working build (run H, flow of commit 28fd12c,
-`runs/power_recovery.rst`). Release 1.0's is `runs/colusa_bpd.png`.
+The picture is the final base database of release 1.1 (commit e89c0ab), which is byte for byte that of its
+working build, run H (`runs/power_recovery.rst`). Release 1.0's is `runs/colusa_bpd.png`.
 
-**State: release 1.1 is in progress and release 1.0 (commit 22da0bb) is the last release. The design is not
-signed off.** Release 1.1 brings the block's workload power down at the same function, outline and targets.
-Release 1.0 draws 156.4 mW on the workload at the typical corner, over the new 120 mW goal, and 86.3 mW of it
-is the kit's placeholder memory views charging every clock edge on memory clock pins that toggled in every
-cycle. In 1.1 every memory clock is gated by the memory's select, the clock tree has no dummy loads, and five
-idle register groups are gated (`runs/power_recovery.rst`, reviewed in `doc/design_review.rst`, rows G1 to
-G14). Its working build (run H) draws 83.2 mW, under the goal. Its whole `signoff run` ends SIGNOFF OPEN: 26 checks pass, and `goals` is open only on the die area, which `signoff/pending` lists (the `lock` check was not applicable in the working tree of that run). Release 1.1 has not been rebuilt
-from a clean checkout, and the change order has not yet been run to its end on its base.
+**State: release 1.1 is commit e89c0ab, rebuilt from a clean checkout with an empty build folder
+(`runs/release_1_1.rst`). Neither revision is signed off.** Both whole `signoff run` configurations end
+SIGNOFF OPEN with 27 checks passed, open only on the die-area goal, which `signoff/pending` lists; under the
+release bars (`make release-check`) both end SIGNOFF FAIL on that item. Release 1.1 brings the block's
+workload power down at the same function, outline and targets: release 1.0 draws 156.4 mW on the workload at
+the typical corner, over the new 120 mW goal, and 86.3 mW of it is the kit's placeholder memory views
+charging every clock edge on memory clock pins that toggled in every cycle. In 1.1 every memory clock is
+gated by the memory's select, the clock tree has no dummy loads, and five idle register groups are gated
+(`runs/power_recovery.rst`; the clocking change broken by a separate review, `doc/design_review.rst`, rows
+G1 to G14). Both revisions draw 83.2 mW (base 83.16, change order 83.19), under the goal.
 
-## Release 1.1 in progress
+## Release 1.1 (commit e89c0ab)
 
-Figures from the whole `signoff run` of the working build (run H, flow of commit 28fd12c), our own checks on
-it, and our own power split (`runs/power_breakdown_1_1.rst`). Targets that did not move from release 1.0 are
-in the next section. The earlier working build, run G, had missed the clock slew limit (85.6 ps) and the hold
-goal (+2.0 ps); `runs/power_recovery.rst` gives their causes and fixes.
+Figures from the whole `signoff run` of release 1.1's base revision, rebuilt from a clean checkout
+(`runs/release_1_1.rst`), our own checks on it, and our own power split (`runs/power_breakdown_1_1.rst`,
+made on run H's identical database). Targets that did not move from release 1.0 are in the next section.
+The working builds before it, runs G and H, are in `runs/power_recovery.rst`.
 
-| target | specification | release 1.0 | 1.1 working build (run H) | where |
+| target | specification | release 1.0 | release 1.1 | where |
 |---|---|---|---|---|
 | power on the workload, TT | at most 120 mW (goal) | 156.4 mW | **83.2 mW, met** | `signoff run` (power, goals) |
 | memory views' own power | (estimate) | 86.3 mW | 17.2 mW | `scripts/power_breakdown.py` |
@@ -48,8 +50,7 @@ goal (+2.0 ps); `runs/power_recovery.rst` gives their causes and fixes.
 
 Figures are from release 1.0's rebuild (commit 22da0bb, `runs/release_1_0.rst`), whose whole `signoff run`
 gave the same figures as the run on the working build (`runs/final_signoff.rst`, `runs/final_signoff_report.txt`),
-except where the table names another run. `runs/signoff.csv` now holds the base figures of release 1.1's
-working build (run H), and still the change-order revision's from release 1.0.
+except where the table names another run. `runs/signoff.csv` now holds both revisions' figures from release 1.1's rebuild.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -82,13 +83,14 @@ working build (run H), and still the change-order revision's from release 1.0.
 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision: its RTL,
 model, bench and specification are `eco/change_order.patch`, and `make eco` applies it as an ECO script on the
-final base database (`doc/eco.rst`). Figures of release 1.1's change order, made on the 1.1 working build
-(run H), from the revision's whole `signoff run` there (`runs/eco_signoff_1_1.rst`) and our own checks:
+final base database (`doc/eco.rst`). Figures of release 1.1's change order, from the revision's whole
+`signoff run` in the rebuild of commit e89c0ab (`runs/release_1_1.rst`), and our own checks; the rebuilt
+revision is byte for byte the one first made on run H (`runs/eco_signoff_1_1.rst`):
 
-| target | specification | release 1.0 | release 1.1, on run H | where |
+| target | specification | release 1.0 | release 1.1 | where |
 |---|---|---|---|---|
 | disturbance | at most 400 instances added or moved | 245 (240 added, 5 removed) | 303 (297 added, 0 moved, 6 removed); fill apart: 1,018 added, 853 removed, which counted would exceed 400 | `eco/count_changes.py`, `signoff run` (frozen) |
-| frozen base | macros, pins, clock tree, placement | unchanged but for the listed cells | ports, pins, pin order, outline, clock tree and placement unchanged but for the three new registers and six removed cells, once `frozen.except` names the 1.1 base's removed cells | `signoff run` (frozen) |
+| frozen base | macros, pins, clock tree, placement | unchanged but for the listed cells | ports, pins, pin order, outline, clock tree and placement unchanged but for the three new registers and six removed cells (7 of 7 items) | `signoff run` (frozen) |
 | new flops | on existing clock leaves and scan chains | 3, chains 12 and 15 | 3, on existing leaf nets, in chains 12 and 15; no clock buffer added; shift passes through all 16 chains | `eco/apply_change.tcl`, `make eco-scan` |
 | router | no marker, one converging run | stopped on DRT-1231; its second run kept 1,326 markers | **one run, 0 markers** after five iterations (1 h 2 min) | `eco/apply_change.tcl` log |
 | equivalence | proved equal to the synthesized revision | 32 next states undecided (`tool:` row) | **`equiv` proves all six items**; `rtl` passes | `signoff run` (equiv, rtl) |
@@ -97,11 +99,11 @@ final base database (`doc/eco.rst`). Figures of release 1.1's change order, made
 | power on the workload, TT | at most 120 mW (goal) | 156.4 mW | **83.19 mW, met** | `signoff run` (power, goals) |
 | bench | every run passes | 16 of 16 items | 16 of 16 items, with `+test=peel_force` | `signoff run` (bench) |
 
-That whole run ended SIGNOFF FAIL on three checks, each a fault of the configuration rather than of the
-layout: `frozen.except` still named release 1.0's removed gates, the revision's pending power row had to go,
-and its figures were not recorded. The first two are corrected; the release rebuild records the figures. The
-die area stays open on its row. Release 1.0's change-order figures are in `doc/eco.rst` and
-`runs/release_1_0.rst`.
+The revision's whole run ends SIGNOFF OPEN: 27 checks pass, `frozen` and `equiv` among them, and `goals`
+is open on the die area alone (`colusa_bpd_eco:goals:die_area_um2`); the DRC draw judged 87 of the die's
+432 windows on the revision's final GDS, and the other 345 were not judged. Its first whole run, on run H,
+had failed on its configuration (`runs/eco_signoff_1_1.rst`). Release 1.0's change-order figures are in
+`doc/eco.rst` and `runs/release_1_0.rst`.
 
 ## Releases
 
@@ -110,7 +112,7 @@ A release is named by its commit, because a clone of main carries no tags.
 | release | commit | state | record |
 |---|---|---|---|
 | 1.0 | 22da0bb | both revisions SIGNOFF OPEN on listed misses, not signed off | `runs/release_1_0.rst` |
-| 1.1 | not yet | in progress: working build (run H) SIGNOFF OPEN on the die area only; not rebuilt from a clean checkout, change order not yet run on it | `runs/power_recovery.rst` |
+| 1.1 | e89c0ab | both revisions SIGNOFF OPEN on the die area only (listed), SIGNOFF FAIL under the release bars; not signed off; 83.2 mW on the workload | `runs/release_1_1.rst` |
 
 ## What is closed and what is open
 
@@ -123,18 +125,17 @@ gates fed from the register tree, the flow to a routed and streamed layout that 
 hand-off views (`build/flow/handoff/base` and `build/flow/handoff/eco`), one session for each corner's model.
 
 Open:
-- Release 1.1 (`runs/power_recovery.rst`): the rebuild of both revisions from a clean checkout, and the change
-  order on the 1.1 base (a trial on the earlier run G was ended in its router's first iteration for lack of
-  memory beside the base's router); release 1.0's split of power by unit, which its rebuild here did not reach
-  (the router was ended by memory exhaustion). Setup at SS is +34.3 ps against release 1.0's +50.9 ps; repair
-  after global routing aims at a 30 ps margin. Run H's worst path runs from peeling's state register
+- Release 1.1 (`runs/power_recovery.rst`, `runs/release_1_1.rst`): release 1.0's split of power by unit is
+  not done; it needs a rebuild of release 1.0 through sign-off, and the one started here was ended in its
+  router by memory exhaustion. Setup at SS is +34.3 ps in the base against release 1.0's +50.9 ps (repair
+  after global routing aims at a 30 ps margin), and +10.3 ps in the change order, whose multiplexers sit
+  ahead of the base's hold cells on the memory inputs. Run H's worst path runs from peeling's state register
   `u_peel.state[2]` to the enable of bank 7's write-clock gate (a clock-gating check), the same route as
   release 1.0's worst path to bank 7's write data, now ending at the gate beside the bank's pin. Run G's
   worst path, read against the floorplan, is a counter regfile write address that crosses the regfile three
-  times and carries a hold delay cell. The hold cells on functional paths come from skew between the free and the gated branches of the tree
-  and were not addressed; ordering scan leaves by clock arrival removed 565 scan-link hold cells but cost 1,106
-  slew buffers and was dropped. The tree stage's database of run H was written a second time by an unintended
-  rerun of that stage with unchanged function (`runs/power_recovery.rst`).
+  times and carries a hold delay cell. The hold cells on functional paths come from skew between the free
+  and the gated branches of the tree and were not addressed; ordering scan leaves by clock arrival removed
+  565 scan-link hold cells but cost 1,106 slew buffers and was dropped.
 - Port hold: the flow chooses one port-budget reference register for all corners, in the hold stage before
   its clock-buffer swaps, where sign-off chooses one at each corner on the final layout. In run H's second
   whole run that made the flow read `ring_in_data[27]` 4.2 ps better than sign-off at FF; the extraction was
@@ -148,22 +149,24 @@ Open:
 - The change-order revision: fill is left out of the ECO's count of 400, a reading of the limit that
   `doc/eco.rst` states. Its setup at SS is +10.3 ps, against the base's +34.3 ps: the patch's multiplexers
   sit ahead of the base's hold cells on the memory inputs.
-- DRC: on each final GDS of release 1.0 the command's default draw judged 87 of the die's 432 windows, and
-  the other 345 were not judged (`runs/final_signoff.rst`, `runs/eco_signoff.rst`). The base's `--seed` draws
+- DRC: on each final GDS of release 1.1 (base and change order) the command's default draw judged 87 of the
+  die's 432 windows, and the other 345 were not judged (`runs/release_1_1.rst`); so it was on each final GDS
+  of release 1.0 (`runs/final_signoff.rst`, `runs/eco_signoff.rst`). The base's `--seed` draws
   judged 161 more windows, but on full pass 7's GDS, which differs from the final one in ten cell
   references, so they do not count for the final GDS. Two scripts that ran the platform's deck on the
   remaining windows outside the sign-off command were removed from the project, and their results are no
   sign-off claim.
-- Setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the cause is not traced
-  beyond the path itself (`runs/restitch_signoff.rst`).
+- Release 1.0's setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the
+  cause is not traced beyond the path itself (`runs/restitch_signoff.rst`).
 - The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
   kept 36 markers that it could not clear (`runs/hold_eco.rst`); the cause is not understood.
 - Release 1.0 (commit 22da0bb) is rebuilt from a clean checkout, and both revisions end SIGNOFF OPEN on the listed
   misses above and SIGNOFF FAIL under the release bars (`runs/release_1_0.rst`); the design is not signed off.
   In that rebuild `make signoff` exits with status 2: the utilization check fails on its listed miss, and
-  `make eco-lock` fails in a checkout that has no locked copy beside it, since its run then judges nothing
-  (the whole runs' `lock` is not applicable there; in the working folder it passes for both configurations).
-  The two sign-off runs' lines interleave in that log (`make -O` does not group recipes that call make).
+  `make eco-lock` fails in a checkout that has no locked copy beside it, since its run then judges nothing.
+  Release 1.1's rebuild ran with the locked copy beside the checkout, so `lock` passed there; its
+  `make signoff` exits with status 2 on the listed utilization miss alone. The two sign-off runs' lines
+  interleave in both logs (`make -O` does not group recipes that call make).
 
 What the passes rest on, in the sign-off command's own notes: the memories are black boxes taken as their LEF
 pins in DRC and LVS, with typical-only timing views (paths through them are estimates), and their power is their placeholder Liberty power plus the specification's estimates;
