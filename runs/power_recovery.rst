@@ -353,7 +353,9 @@ The third whole ``signoff run`` (``signoff run -j 10 --record``, hold stage of c
    rebuilt, levels, faults, record
 
 The ``lock`` check was not applicable in the working tree of the run, which has no locked limits beside it;
-the release rebuild from a clean checkout runs it. The hold stage swapped 27 cells for 204 endpoints.
+the release rebuild from a clean checkout ran it and it passed there. That rebuild (commit e89c0ab,
+``runs/release_1_1.rst``) produced run H's final database byte for byte, and the change order on it, so
+the figures below are release 1.1's. The hold stage swapped 27 cells for 204 endpoints.
 
 ================================= ============== ============== ==============
 figure                            release 1.0    run G          run H
