@@ -32,9 +32,10 @@ ORFS := $(call ORFS_CALL,$(NUM_CORES))
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/floorplan_post.tcl \
   flow/scan_swap.tcl flow/check_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_ports.tcl flow/check_placement.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/memory_inputs.tcl
-ROUTE_INPUTS := flow/route.mk flow/route_layers.tcl
+PLACE_INPUTS := flow/place.mk flow/place_post.tcl flow/spares.tcl flow/spare_padding.tcl flow/scan_stitch.tcl flow/scan_ports.tcl \
+  flow/check_placement.tcl
+CTS_INPUTS := flow/cts.mk flow/spare_padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/memory_inputs.tcl
+ROUTE_INPUTS := flow/route.mk flow/spare_padding.tcl flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
 .PHONY: all synth floorplan place cts grt route hold hold-eco finish handoff layout-image cases bench mutants coverage early check-floorplan \
@@ -73,7 +74,8 @@ route: grt
 # 5_3_fillcell.odb, and its result replaces 5_route.odb and 5_route.sdc (without the hold margin at memory
 # inputs) for the finish steps.
 hold: route
-	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl flow/memory_inputs.tcl flow/check_sdc.tcl -- \
+	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl flow/memory_inputs.tcl flow/check_sdc.tcl \
+	  flow/spare_guard.tcl -- \
 	  $(MAKE) --no-print-directory hold-eco
 
 hold-eco:
@@ -149,18 +151,18 @@ build/eco/tree.stamp: $(ECO_PATCH) $(ECO_SOURCES)
 	ln -sfn ../.. $(ECO_TREE)/build
 	touch $@
 
-# Change-order revision: synthesis of the tree with the flow's own settings in build/eco/flow, the patch of the
-# base's final database (eco/apply_change.tcl) into the flow variant eco, and the flow's finish and GDS steps
-# there. The revision's synthesized netlist, database and GDS are ECO_SYNTH/1_2_yosys.v and
-# ECO_RESULTS/6_final.odb and .gds.
+# Change-order revision: synthesis of the tree with the flow's own settings in build/eco/flow, for sign-off's
+# equivalence check, and the metal-only revision of the base's final database (eco/metal_change.tcl), which
+# wires the base's spare cells, in the flow variant eco. The flow's report and GDS steps then run there. The
+# revision's synthesized netlist, database and GDS are ECO_SYNTH/1_2_yosys.v and ECO_RESULTS/6_final.odb and .gds.
 ECO_VARIANT := eco
 ECO_FLOW := $(abspath build/eco/flow)
 ECO_SYNTH := $(ECO_FLOW)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 
-.PHONY: eco eco-synth eco-apply eco-apply-run eco-setup eco-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-scan eco-lock eco-bench \
-  signoff-base signoff-eco
+.PHONY: eco eco-synth eco-metal eco-metal-run eco-trial eco-all eco-all-apply eco-all-apply-run eco-all-setup \
+  eco-all-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-scan eco-lock eco-bench signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
 eco-synth: eco-tree
@@ -170,48 +172,72 @@ eco-synth: eco-tree
 	  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
-eco-apply: finish eco-synth
-	@$(STAGE) eco-apply $(ECO_RESULTS)/5_route.odb $(STAMP_DIR)/finish.key $(STAMP_DIR)/eco-synth.key \
-	  eco/apply_change.tcl eco/logic_patch.py -- \
-	  $(MAKE) --no-print-directory eco-apply-run
-
 # Each attempt starts from the base's final database. An attempt whose router stopped on pins without access
 # points names their nets in eco_access_nets.txt and fails; the next attempt clears those nets' wires before its
 # router starts, so the result comes from a single router run. The stopped attempts' logs are kept.
-ECO_ACCESS_NETS := $(ECO_RESULTS)/eco_access_nets.txt
 ECO_LOGS := $(BUILD)/logs/asap7/colusa_bpd/$(ECO_VARIANT)
-eco-apply-run:
-	@mkdir -p $(ECO_RESULTS) && rm -f $(ECO_ACCESS_NETS) $(ECO_LOGS)/5_eco_stopped_*.log
-	@for attempt in 1 2 3; do \
-	  before=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
-	  if $(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/apply_change.tcl \
-	       RUN_LOG_NAME_STEM=5_eco ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb; then \
+ECO_RETRY = mkdir -p $(2) && rm -f $(2)/eco_access_nets.txt $(3)/$(4)_stopped_*.log; \
+	for attempt in 1 2 3; do \
+	  before=$$(cat $(2)/eco_access_nets.txt 2>/dev/null | wc -l); \
+	  if $(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=$(4) $(6); then \
 	    echo "ECO: attempt $$attempt routed"; exit 0; \
 	  fi; \
-	  after=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  after=$$(cat $(2)/eco_access_nets.txt 2>/dev/null | wc -l); \
 	  if [ "$$after" -le "$$before" ]; then echo "ECO: attempt $$attempt failed"; exit 1; fi; \
-	  cp $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_stopped_$$attempt.log; \
+	  cp $(3)/$(4).log $(3)/$(4)_stopped_$$attempt.log; \
 	  echo "ECO: attempt $$attempt stopped on pins without access points; $$after nets lose their wires in the next"; \
 	done; \
 	echo "ECO: the router stopped on pins without access points in three attempts"; exit 1
 
-# Setup repair of the revision by threshold-voltage swaps (eco/setup_swaps.tcl). It reads a copy of the
-# routed ECO taken once for each run of eco-apply, and its result replaces 5_route.odb for the finish steps.
-eco-setup: eco-apply
-	@$(STAGE) eco-setup $(ECO_RESULTS)/5_5_setup.odb $(STAMP_DIR)/eco-apply.key eco/setup_swaps.tcl -- \
-	  $(MAKE) --no-print-directory eco-setup-run
+eco-metal: finish
+	@$(STAGE) eco-metal $(ECO_RESULTS)/6_1_fill.odb $(STAMP_DIR)/finish.key eco/metal_change.tcl -- \
+	  $(MAKE) --no-print-directory eco-metal-run
 
-eco-setup-run:
-	if ! cmp -s $(STAMP_DIR)/eco-apply.key $(ECO_RESULTS)/5_4_eco.key; then \
-	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco.odb && cp $(STAMP_DIR)/eco-apply.key $(ECO_RESULTS)/5_4_eco.key; \
+eco-metal-run:
+	@$(call ECO_RETRY,$(ECO_VARIANT),$(ECO_RESULTS),$(ECO_LOGS),6_metal,eco/metal_change.tcl,ECO_BASE_VARIANT=base)
+
+eco: eco-metal eco-synth
+	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-metal.key -- \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# Trial of the metal-only edit on an earlier database of the base (ECO_TRIAL_STAGE, the global route by
+# default): the edit, then global routing and the timing of every changed pin in eco_trial_pins.tsv, no router
+ECO_TRIAL_STAGE ?= 5_1_grt
+eco-trial: grt
+	$(ORFS) FLOW_VARIANT=eco_trial run RUN_SCRIPT=$(CURDIR)/eco/metal_change.tcl RUN_LOG_NAME_STEM=6_metal_trial \
+	  ECO_BASE_VARIANT=base ECO_BASE_STAGE=$(ECO_TRIAL_STAGE) ECO_TRIAL=2
+
+# Fallback: the release 1.1 all-layer ECO (new cells, legalization, fill and setup swaps) in the flow variant
+# eco_all, built only when the metal-only revision misses a target. eco/logic_patch.py leaves the spares out of
+# the base netlist.
+ECO_ALL_VARIANT := eco_all
+ECO_ALL_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_ALL_VARIANT)
+ECO_ALL_LOGS := $(BUILD)/logs/asap7/colusa_bpd/$(ECO_ALL_VARIANT)
+eco-all-apply: finish eco-synth
+	@$(STAGE) eco-all-apply $(ECO_ALL_RESULTS)/5_route.odb $(STAMP_DIR)/finish.key $(STAMP_DIR)/eco-synth.key \
+	  eco/apply_change.tcl eco/logic_patch.py -- \
+	  $(MAKE) --no-print-directory eco-all-apply-run
+
+eco-all-apply-run:
+	@$(call ECO_RETRY,$(ECO_ALL_VARIANT),$(ECO_ALL_RESULTS),$(ECO_ALL_LOGS),5_eco,eco/apply_change.tcl,ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb)
+
+# Setup repair of the fallback by threshold-voltage swaps (eco/setup_swaps.tcl). It reads a copy of the
+# routed ECO taken once for each run of eco-all-apply, and its result replaces 5_route.odb for the finish steps.
+eco-all-setup: eco-all-apply
+	@$(STAGE) eco-all-setup $(ECO_ALL_RESULTS)/5_5_setup.odb $(STAMP_DIR)/eco-all-apply.key eco/setup_swaps.tcl -- \
+	  $(MAKE) --no-print-directory eco-all-setup-run
+
+eco-all-setup-run:
+	if ! cmp -s $(STAMP_DIR)/eco-all-apply.key $(ECO_ALL_RESULTS)/5_4_eco.key; then \
+	  cp $(ECO_ALL_RESULTS)/5_route.odb $(ECO_ALL_RESULTS)/5_4_eco.odb && cp $(STAMP_DIR)/eco-all-apply.key $(ECO_ALL_RESULTS)/5_4_eco.key; \
 	fi
-	$(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/setup_swaps.tcl \
+	$(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_ALL_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/setup_swaps.tcl \
 	  RUN_LOG_NAME_STEM=5_5_setup
-	cp $(ECO_RESULTS)/5_5_setup.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_ALL_RESULTS)/5_5_setup.odb $(ECO_ALL_RESULTS)/5_route.odb
 
-eco: eco-setup
-	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-setup.key -- \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+eco-all: eco-all-setup
+	@$(STAGE) eco-all-finish $(ECO_ALL_RESULTS)/6_final.gds $(STAMP_DIR)/eco-all-setup.key -- \
+	  $(ORFS) FLOW_VARIANT=$(ECO_ALL_VARIANT) do-finish do-gds
 
 # Disturbance against the specification's limit and a shift through the revision's chains; sign-off's
 # equiv check judges equivalence with the synthesized revision. Every check runs, and the target fails if
@@ -224,7 +250,7 @@ eco-checks: eco
 	exit $$status
 
 eco-count:
-	openroad -python -exit -no_splash eco/count_changes.py -- --base $(RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash eco/count_changes.py -- --base $(RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb --metal
 
 eco-count-selftest:
 	tests/checks/eco_count/run.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb

@@ -778,28 +778,138 @@ Change order readiness
 
 The change order adds the peeled-variable rule: when a new ring control bit is set, every variable that
 peeling resolved is written to its bank at full-scale LLR (+511 or -511) with the peeled sign, so no lane
-moves it again in the window. In our design this touches only the bank-side write path in the spine. Per
-bank a mux forces ``llr`` to full scale with the sign of ``peel_value`` when the control bit and the
-written entry's ``peeled`` bit are both set. It sits after the merge of the lane and host writes, so the
-peeling engine's own write is forced too. That is about 12 gates per bank, or about 100 gates, plus three
-flops: the ring-side control bit and a two-flop synchronizer into the core.
+moves it again in the window. It may arrive after the base-layer masks are made, so the base carries a
+pool of spare cells and the change order is a metal-only revision that wires them (`Spare cells`_). The
+base holds nothing of the rule itself: its RTL does not mention it, and every spare is a generic cell with
+its inputs tied low and its output open.
+
+The revision forces the LLR where the base has slack to give. Release 1.1's revision forced it at the
+banks, after the merge of the lane and host writes, and lost 198 ps on those write paths, which only
+threshold-voltage swaps gave back. A metal-only revision cannot swap, so the rule is placed as follows.
+
+================================ =====================================================================
+place                            change
+================================ =====================================================================
+``bpd_ring``                     ``ctrl_peel_force``, the ring-side CTRL[4], written with every accepted
+                                 CTRL write, cleared by the ring reset, read back in CTRL
+``colusa_bpd``                   a two-flop synchronizer whose second stage loads on ``window_start``,
+                                 and the peeling engine's prior, 511 while the rule is on
+``bpd_xbar_wr``                  the LLR of a lane write whose ``peeled`` bit is set, at full scale
+                                 ahead of the spine write registers
+================================ =====================================================================
+
+Peeling writes ``value ? -PRIOR : +PRIOR``, so a prior of 511 gives exactly the full-scale entry with the
+peeled sign, and repair's single-entry writes carry ``peeled = 0``. In release 1.1's routed base the spine
+write registers' data pins had at least 675 ps of setup at SS and the paths from ``win_prior`` 128.6 ps,
+against 34.3 ps on the bank write paths. The revision's bench passes all 16 items with the rule placed
+this way.
 
 The synchronizer's last stage loads only on the window-start strobe, so the rule takes effect from the next
-window and never in the middle of one.
+window and never in the middle of one. The new flops join existing ``clk`` and ``ring_clk`` leaves and
+chains as spare flops, so the frozen clock tree and chain structure stay as they are.
 
-The base revision is ready for it in four ways:
 
-- every bank write carries ``peeled`` and ``peel_value``,
-- ``CTRL`` bit 4 is reserved, reads 0 and ignores writes,
-- the spine is placed at about 40% density, so about 1,700 um2 stay free beside the banks for the new
-  gates, far more than the 10 um2 they need, and the change stays well within 400 added or moved
-  instances,
-- the new flops can join existing ``clk`` and ``ring_clk`` leaves and the existing core and ring scan
-  chains, so the frozen clock tree and chain structure stay as they are.
+Spare cells
+===========
 
-Macros, pins, power grid and clock tree are frozen at netlist freeze. The change is applied as a script on
-the routed base and proved equivalent to the changed RTL.
+``flow/spares.tcl`` adds the pool right after global placement, before the scan stitch, so the RTL,
+synthesis and floorplan are those of release 1.1. Gates and tie cells are ``dont_touch``, so repair leaves
+them alone. Flops are not, because the tree builder stops on a ``dont_touch`` sink (ODB-0370).
 
+We sized the pool from a trial of the revision on release 1.1's routed base (`Trial on release 1.1`_). It
+needs 148 cells: 145 gates and 3 flops.
+
+===================== ================================= ============================================
+kind                  cell                              used for
+===================== ================================= ============================================
+NAND2, NOR2, AND2,    ``NAND2x1``, ``NOR2x1``,          select and force terms
+OR2                   ``AND2x2``, ``OR2x2``
+AO21, AO22, OA21      ``AO21x1``, ``AO22x1``,           the forced bits, the synchronizer's load mux
+                      ``OA21x2``
+INV, BUF, BUF4        ``INVx2``, ``BUFx2``, ``BUFx4``   polarity, and ``peel_force`` to the lanes
+HOLD                  ``HB4xp67_ASAP7_75t_R``           hold delay, the base's own hold cell
+FLOP                  ``SDFHx1_ASAP7_75t_L``            control bit and synchronizer, in pairs
+TIE                   ``TIELOx1_ASAP7_75t_L``           one for every six spares
+===================== ================================= ============================================
+
+Gates are SLVT, since they sit on the lane and prior paths, whose margin cannot be bought back once the
+masks are made. Flops are LVT like every flop of the block, and the hold cells RVT like the base's.
+
+Each region where the revision lands holds at least twice what it takes there, by kind. A reserve of 20
+groups on a 5 by 4 grid over the core, each clear of the macros by 5 um, is for changes that nobody
+foresees.
+
+=============== ====================== ========== ======================================== =======================
+region          placed around          clock      pool                                     revision takes
+=============== ====================== ========== ======================================== =======================
+``lane0`` to    that lane's spine      ``clk``    2 NAND2, 2 NOR2, 4 AND2, 2 OR2, 18 AO21, 1 NAND2, 1 NOR2, 2 AND2,
+``lane7``       write registers, LLR              2 INV, 2 BUF, 2 HOLD                     1 OR2, 9 AO21, 1 BUF
+                and state bits
+``prior``       ``u_ctrl.win_prior``   ``clk``    24 AND2, 6 OR2, 4 INV, 4 BUF4, 2 HOLD    11 AND2
+``ring``        ``u_ring.ctrl_load``   ``ring``   2 flop pairs, 4 each of AND2, NOR2, OR2, 1 flop, 2 NOR2, 2 AND2,
+                                       ``_clk``   AO21, NAND2 and INV, 2 BUF, 8 HOLD       1 OR2, 1 AO21, 1 INV
+``ctrl``        ``u_ctrl.state``       ``clk``    2 flop pairs, 2 each of AO22, AO21,      2 flops, 1 AO22, 4 INV,
+                                                  NAND2, NOR2, 8 INV, 4 BUF4, 8 HOLD       2 BUF4
+reserve, 20     tile centres           ``clk``    1 flop pair and 2 each of NAND2, NOR2,   none
+groups                                            AND2, OR2, AO21, AO22, OA21, INV, BUF
+                                                  and HOLD
+=============== ====================== ========== ======================================== =======================
+
+In all 961 cells, tie cells included, or about 1.4% of the standard cells, and 48 of them flops.
+
+Hold delay cells. In the trial every changed pin kept at least 18.5 ps of hold at FF (the spine
+write registers' data, which the revision's gate delays further) and the synchronizer's second stage 32.3
+ps, so the revision needs no delay cell. Each region still holds two, and the two flop regions eight, at
+least two beside each spare flop pair and each ring-side spare flop. The forcing gates sit ahead of every
+hold cell of the base: on the lane paths there is none, and on the prior the edit takes the peeling
+engine's loads behind the base's hold cells.
+
+Spare flops come in pairs named like a synchronizer (``spare_ctrl_0_sync.stage[0]`` and ``stage[1]``),
+because the scan stitch keeps a synchronizer's stages together only by that name pattern. A pair can then
+become a synchronizer without its first stage ending a chain or feeding an unrelated flop's scan input,
+and the revision renames nothing. At placement each spare flop's clock pin is on its domain's port net,
+which no clock gate divides, so the tree builder hangs it on a leaf of the free tree and never below a clock
+gate. They join the chains of their own domain: ``flow/scan_stitch.tcl`` takes a spare pair as one unit in
+name order, and ``flow/scan_restitch.tcl`` keeps it one unit. The ring's pairs are on ``ring_clk`` and in
+chain 15, the others on ``clk`` in the core chains. ``scripts/spare_pool.py`` (``make spare-pool``) lists
+every spare with its kind, place, leaf and chain, and fails on a spare flop below a clock gate or on a
+split pair.
+
+Every spare has two sites of padding on both sides, set again before each detailed placement
+(``flow/spare_padding.tcl``), since the placer keeps padding only for its session. With one site, release
+1.0's and 1.1's change orders met pins without access points on the spares' neighbours (DRT-1231).
+
+Setup guard. The revision puts one gate ahead of the spine write registers' LLR bits, of
+``ring_out_data[4]`` and of the peeling engine's loads of ``win_prior``, and starts new paths at the
+synchronizer. In the trial those gates cost up to 51 ps at SS (an ``AO21`` with its wire, 50.8 ps, on a
+lane, and an ``AND2``, 42.3 ps, on the prior), so the base keeps 65 ps on the paths into the spine write
+registers and ``ring_out_data`` and from ``win_prior``. The hold stage checks it once its repairs are done
+and fails below it (``flow/spare_guard.tcl``, seen to fail with a guard of 130 ps on release 1.1's base,
+whose paths from ``win_prior`` had 128.6 ps). Repair is not steered by it: in release 1.1 the three had
+675.1, 5,106.9 and 128.6 ps, and the hold stage's own setup floor is 60 ps, close to the guard, so the check
+only catches a base that drifts. No register needs a faster threshold voltage for it.
+
+Trial on release 1.1
+--------------------
+
+``eco/metal_change.tcl`` with ``ECO_TRIAL=1`` ran on release 1.1's final base database (run H). It creates the
+pool as ``flow/spares.tcl`` places it, legalizes only the new cells beside the locked base with fill taken
+out, moves each spare flop's clock pin to the nearest free leaf of its domain, wires the revision with no
+setup swap, and routes the changed nets globally. Figures are with global-route parasitics.
+
+=================== =================== ================== =================================================
+region              worst setup at SS   worst hold at FF   worst path
+=================== =================== ================== =================================================
+prior               +197.6 ps           +29.6 ps           ``u_ctrl.win_prior[1]`` to bank 5 ``wdata_in``
+lanes               +568.6              +18.5              synchronizer to ``entry_q[86]`` (lane 5)
+synchronizer        +829.7              +32.3              first to second stage
+ring                +829.7              +59.4
+whole block         +167.7              -32.2              not on a changed pin
+=================== =================== ================== =================================================
+
+The whole block's hold of -32.2 ps lies on a path that the edit does not touch and was not traced further.
+The edit cleared the nets of 1,423 neighbouring cells and routed 2,025 nets again. The record, with the
+three faults that the first trial runs found in the edit script, is ``runs/spare_trial.rst``.
 
 Verification
 ============

@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 set edits $::env(RESULTS_DIR)/eco_edits.tcl
 exec openroad -python -exit -no_splash [file join [file dirname [info script]] logic_patch.py] -- \
   --base $base_results/6_final.odb --revision $::env(ECO_REVISION_ODB) \
-  --liberty $::env(SLOW_LIB_FILES) --edits $edits >@ stdout 2>@ stderr
+  --liberty $::env(SLOW_LIB_FILES) --edits $edits --spares spare_ >@ stdout 2>@ stderr
 
 # Fill is taken out for the legalization and placed again after routing
 set fillers {}

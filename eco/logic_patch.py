@@ -263,7 +263,7 @@ class Cell:
 class Netlist:
     """Cells and nets of a block; ports are cells named port:NAME with pin P."""
 
-    def __init__(self, block, library, scan_only):
+    def __init__(self, block, library, scan_only, skip_prefix=None):
         self.cells = {}
         self.driver = {}
         self.loads = defaultdict(list)
@@ -285,6 +285,8 @@ class Netlist:
             (cell.outputs if kind == "input" else cell.inputs).append("P")
             self.add(cell)
         for inst in block.getInsts():
+            if skip_prefix and inst.getName().startswith(skip_prefix):
+                continue
             master = inst.getMaster()
             box = inst.getBBox()
             location = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
@@ -922,11 +924,25 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--scan-only", default=r"scan_in\[\d+\] scan_out\[\d+\]",
                         help="ports that only the scan chains use, compared by neither netlist")
+    parser.add_argument("--spares", default=None,
+                        help="name prefix of the base's spare cells, which the patch leaves out of the base netlist")
     args = parser.parse_args([argument for argument in sys.argv[1:] if argument != "--"])
     scan_only = args.scan_only.split()
 
     base_block = read_block(args.base)
     revision_block = read_block(args.revision)
+
+    # Yosys names a register after the kind that it inferred ($_DFF_P_, $_SDFF_PP1_ and so on), and a changed
+    # next-state function can change the kind, so a revision register takes the base's name where the rest
+    # of the name agrees.
+    kind_suffix = re.compile(r"\$_[A-Z0-9_]+$")
+    base_names = {kind_suffix.sub("", inst.getName()): inst.getName() for inst in base_block.getInsts()}
+    for inst in revision_block.getInsts():
+        name = inst.getName()
+        base_name = base_names.get(kind_suffix.sub("", name), name)
+        if base_name != name and revision_block.findInst(base_name) is None:
+            print(f"Logic patch: revision register {name} is the base's {base_name}")
+            inst.rename(base_name)
     masters = {inst.getMaster().getName() for block in (base_block, revision_block) for inst in block.getInsts()
                if not inst.getMaster().isBlock() and inst.getMaster().getType() not in PHYSICAL_ONLY}
     masters.update(["SDFHx1_ASAP7_75t_L", TERM_BUFFER, TERM_INVERTER, INVERTER, SELECT_GATE, SELECT_INVERSE_GATE, AO_GATE, OA_GATE,
@@ -949,7 +965,7 @@ def main():
     # A multiplexer is tried first where the descent into the base's gates last met a net that it could
     # only copy, so each pass moves such a change up to the gate above and the next pass starts afresh.
     for attempt in range(1, PASSES + 1):
-        base = Netlist(base_block, library, scan_only)
+        base = Netlist(base_block, library, scan_only, args.spares)
         extra = sorted(name for name, cell in base.cells.items() if cell.kind in ("flop", "macro") and name not in revision.cells)
         if extra:
             raise SystemExit(f"logic patch: the revision lacks {len(extra)} registers or macros of the base, such as {extra[0]}")

@@ -43,3 +43,5 @@ puts "Clock tree: [llength $::memory_clock_gates] memory clock gates held back"
 
 # The platform's clock wire estimate is 51 ohm/um, where the tree is routed on M5 and above at 19.
 set_wire_rc -clock -layer M5
+
+source [file join [file dirname [info script]] spare_padding.tcl]

@@ -234,6 +234,9 @@ puts "Hold ECO: [llength $swaps] cells swapped for [llength $found] endpoints,\
   [llength $left] endpoints left under $target ps at FF or 0 ps at SS"
 puts [format "Hold ECO: after, setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Setup guard for the change order's spares
+source [file join [file dirname [info script]] spare_guard.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_hold.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_hold.sdc
 check_no_min_delay $::env(RESULTS_DIR)/5_4_hold.sdc

@@ -12,9 +12,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Scan chains are stitched once global placement gives every flop a location. The placement without
-# pins is skipped here, because the pins are placed with the floorplan.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Spare cells go in once global placement has put the logic, and the scan chains are stitched then,
+# when every flop has a location. The placement without pins is skipped here, because the pins are placed
+# with the floorplan. Spares keep two sites of padding in every detailed placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_padding.tcl
 
 # improve_placement is left out. On this floorplan it reports some 600 cells off the site grid in the
 # lane 0 region right after taking over a legal detailed placement, then stops with "bad optional

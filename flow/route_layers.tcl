@@ -4,3 +4,5 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.15
+
+source [file join [file dirname [info script]] spare_padding.tcl]

@@ -98,6 +98,11 @@ proc units_of {flops} {
   }
   set units $singles
   dict for {group members} $groups {
+    # A spare pair has no data link yet: stage 0 goes first
+    if {[string match spare_* $group]} {
+      lappend units [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+      continue
+    }
     set names {}
     foreach inst $members {
       lappend names [$inst getName]

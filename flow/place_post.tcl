@@ -1,0 +1,3 @@
+# After global placement: spare cells, then the scan chains, which take the spare flops in
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
