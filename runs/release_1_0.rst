@@ -175,3 +175,127 @@ Found in this run, and left as they are in commit 22da0bb:
 - ``make eco-lock`` fails in any checkout that has no locked copy beside it, as above.
 - ``make -O`` does not group the output of recipe lines that call make again, so the two sign-off runs'
   lines interleave in the log of ``make signoff``; each run's ``report.json`` is whole.
+
+
+Figures as the README gave them
+-------------------------------
+
+The README gave release 1.0's targets and results in the section below until it was cut down to the
+current release's figures. The section is kept here as it stood, with the table in reStructuredText. Paths
+are from the repository's root.
+
+Targets and results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from release 1.0's rebuild (commit 22da0bb, ``runs/release_1_0.rst``), whose whole ``signoff run``
+gave the same figures as the run on the working build (``runs/final_signoff.rst``, ``runs/final_signoff_report.txt``),
+except where the table names another run. ``runs/signoff.csv`` now holds both revisions' figures from release 1.1's rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - where
+   * - core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+     - setup +50.9 ps, extracted, both modes
+     - ``signoff run`` (slack)
+   * - hold at FF
+     - no violation; 6 ps kept for flat timing in the controller
+     - +6.65 ps, extracted, both modes (``ring_in_data[12]`` to ``u_ring.in_data[12]``)
+     - ``signoff run`` (slack, goals)
+   * - min-sum iteration, full graph
+     - at most 640 cycles
+     - 592 on the workload graph; legal graphs that compile above 640 are a listed limitation
+     - bench ``+test=workload``, ``model/selftest.py``
+   * - peeling, per popped check
+     - at most 8 cycles
+     - 8
+     - bench ``+test=workload``
+   * - size
+     - about 50,000 cells (estimate), ceiling 100,000
+     - 63,511 synthesized, 66,952 in the final database, LANES = 8
+     - ``runs/unit_cells.rst``
+   * - SRAM macros
+     - 22
+     - 22, upright, pins facing as planned
+     - ``scripts/sram_count.py``, ``scripts/check_floorplan.py``
+   * - outline
+     - 1.4:1, long side north
+     - 239.652 x 171.180 um, 1.400
+     - ``scripts/check_floorplan.py``
+   * - die area (goal at RTL freeze)
+     - at most 36,900 um2
+     - **41,024 um2, open**: the upright check-list RAM sets the core height
+     - ``signoff run`` (goals)
+   * - starting utilization
+     - 50%
+     - **44.9%, open**, same cause (49.2% in the final database, not judged)
+     - ``scripts/check_floorplan.py``
+   * - signal layers
+     - M1 to M7, nothing on M8/M9
+     - M2 to M7
+     - ``signoff run`` (routing)
+   * - SLVT share
+     - at most 32% of cells
+     - 6.7%
+     - ``scripts/slvt_share.py``
+   * - scan
+     - 16 chains, none mixing domains
+     - 15 core chains of 868 or 869 flops, one ring chain of 664, ordered by clock leaf; shift simulation
+       passes on the final netlist
+     - ``scripts/scan_shift.py``
+   * - four-state reset
+     - no control output unknown after reset
+     - none unknown
+     - ``scripts/xcheck.py``
+   * - clock skew
+     - (no limit of its own)
+     - 59.3 ps over registers and SRAM clock pins, placement parasitics
+     - ``scripts/clock_report.py``
+   * - clock slew
+     - at most 60 ps
+     - 36.2 ps (typical corner)
+     - ``signoff run`` (clocks)
+   * - power
+     - (reported)
+     - 156.4 mW on the workload at the typical corner. It includes both the specification's memory
+       estimates (52.0 mW) and the internal power of the kit's placeholder memory views (86.3 mW, almost
+       all on their clock pins), so it and the figures that rest on it, such as the IR drop, are estimates
+     - ``signoff run`` (power)
+   * - static IR drop
+     - at most 2% per rail
+     - 1.07% (7.5 mV), measured with ideal supplies at the M7 pins
+     - ``signoff run`` (ir)
+   * - pin access at macros and boundary
+     - no violation
+     - none
+     - ``scripts/pin_access.py``
+   * - routing
+     - no violation
+     - router: 0 markers; sign-off: no rule violation, short or open
+     - ``signoff run`` (routing)
+   * - DRC
+     - no violation
+     - no judged marker in the 87 of the die's 432 windows that the command's default draw judged on the
+       final GDS. The other 345 were not judged on it. The ``--seed`` draws judged 161 of them, with no
+       judged marker, but on full pass 7's GDS, a different GDS, so they do not count for this one
+     - ``signoff run`` (drc)
+   * - LVS
+     - no violation
+     - no short or open traced in the GDS
+     - ``signoff run`` (lvs)
+   * - bench
+     - every run passes
+     - 12 of 12 on RTL, and on the synthesized and final netlists from four starts each
+     - ``signoff run`` (bench, gatesim)
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 93% (28 of 30), 80% (16 of 20)
+     - ``signoff run`` (mutants), ``tb/README.rst``
+   * - coverage
+     - 90% of lines and branches
+     - 99.2% lines, 97.3% branches
+     - ``signoff run`` (coverage)

@@ -170,3 +170,253 @@ removed; fill 1,018 added and 853 removed, not counted), and ``eco-scan`` passes
 
 ``make signoff`` ended with make's exit status 2, for one failure: the utilization check above, a listed
 miss. ``make release-check`` ended with make's exit status 2, since both runs failed under the bars.
+
+
+Figures as the README gave them
+-------------------------------
+
+The sections below stood in the README when release 1.1 was recorded. They are kept here as they were,
+with the tables in reStructuredText. Paths are from the repository's root.
+
+State
+~~~~~
+
+State: release 1.1 is commit e89c0ab, rebuilt from a clean checkout with an empty build folder
+(``runs/release_1_1.rst``). Neither revision is signed off. Both whole ``signoff run`` configurations end
+SIGNOFF OPEN with 27 checks passed, open only on the die-area goal, which ``signoff/pending`` lists; under the
+release bars (``make release-check``) both end SIGNOFF FAIL on that item. Release 1.1 brings the block's
+workload power down at the same function, outline and targets: release 1.0 draws 156.4 mW on the workload at
+the typical corner, over the new 120 mW goal, and 86.3 mW of it is the kit's placeholder memory views
+charging every clock edge on memory clock pins that toggled in every cycle. In 1.1 every memory clock is
+gated by the memory's select, the clock tree has no dummy loads, and five idle register groups are gated
+(``runs/power_recovery.rst``; the clocking change broken by a separate review, ``doc/design_review.rst``, rows
+G1 to G14). Both revisions draw 83.2 mW (base 83.16, change order 83.19), under the goal.
+
+Release 1.1 (commit e89c0ab)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from the whole ``signoff run`` of release 1.1's base revision, rebuilt from a clean checkout
+(``runs/release_1_1.rst``), our own checks on it, and our own power split (``runs/power_breakdown_1_1.rst``,
+made on run H's identical database). Targets that did not move from release 1.0 are in the next section.
+The working builds before it, runs G and H, are in ``runs/power_recovery.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+     - release 1.1
+     - where
+   * - power on the workload, TT
+     - at most 120 mW (goal)
+     - 156.4 mW
+     - **83.2 mW, met**
+     - ``signoff run`` (power, goals)
+   * - memory views' own power
+     - (estimate)
+     - 86.3 mW
+     - 17.2 mW
+     - ``scripts/power_breakdown.py``
+   * - clock tree
+     - (reported)
+     - 7.6 mW, 0.8 mW in 934 dummy loads
+     - 5.1 mW, no dummy loads
+     - ``scripts/power_breakdown.py``
+   * - setup at SS
+     - 1.0 GHz
+     - +50.9 ps
+     - +34.3 ps, both modes
+     - ``signoff run`` (slack)
+   * - hold at FF
+     - 6 ps goal
+     - +6.65 ps
+     - **+8.02 ps, met**, both modes (``check_unsat`` to ``g_unsat[1].bits[0]`` scan input, lane 3)
+     - ``signoff run`` (slack, goals)
+   * - hold at SS and TT
+     - no violation
+     - met
+     - met: +11.3 ps at SS, +9.4 ps at TT (``scan_in[12]`` to the chain head
+       ``g_lane[3].u_lane.fifo[323]``)
+     - ``signoff run`` (slack)
+   * - clock slew at TT
+     - at most 60 ps
+     - 36.2 ps
+     - 46.5 ps (``u_array.u_sched.host_rd_data[0]``)
+     - ``signoff run`` (clocks)
+   * - static IR drop
+     - at most 2%
+     - 1.07%
+     - 0.51%
+     - ``signoff run`` (ir)
+   * - routing, LVS, DRC draw
+     - no violation
+     - none
+     - none (87 of 432 windows judged by the default draw, the other 345 not judged)
+     - ``signoff run``
+   * - bench, gate-level runs, mutants, coverage
+     - as in release 1.0
+     - pass
+     - pass (mutants 28 of 30, 15 of 20 in control; lines 99.2%, branches 97.3%)
+     - ``signoff run``
+   * - scan, four-state, SLVT share, pin access
+     - as in release 1.0
+     - pass
+     - pass: 16 chains shift on the final netlist, no unknown control output, 6.8% SLVT, 0 pin-access
+       violations
+     - ``make check-scan checks``
+   * - clock skew over registers and SRAM pins
+     - (reported)
+     - 59.3 ps
+     - 77.9 ps
+     - ``scripts/clock_report.py``
+   * - cells in the final database
+     - (estimate)
+     - 66,952
+     - 66,637 (hold cells: 390 at SRAM inputs, 2,911 elsewhere)
+     - ``scripts/unit_cells.py``
+
+Change-order revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision: its RTL,
+model, bench and specification are ``eco/change_order.patch``, and ``make eco`` applies it as an ECO script on the
+final base database (``doc/eco.rst``). Figures of release 1.1's change order, from the revision's whole
+``signoff run`` in the rebuild of commit e89c0ab (``runs/release_1_1.rst``), and our own checks; the rebuilt
+revision is byte for byte the one first made on run H (``runs/eco_signoff_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+     - release 1.1
+     - where
+   * - disturbance
+     - at most 400 instances added or moved
+     - 245 (240 added, 5 removed)
+     - 303 (297 added, 0 moved, 6 removed); fill apart: 1,018 added, 853 removed, which counted would
+       exceed 400
+     - ``eco/count_changes.py``, ``signoff run`` (frozen)
+   * - frozen base
+     - macros, pins, clock tree, placement
+     - unchanged but for the listed cells
+     - ports, pins, pin order, outline, clock tree and placement unchanged but for the three new registers
+       and six removed cells (7 of 7 items)
+     - ``signoff run`` (frozen)
+   * - new flops
+     - on existing clock leaves and scan chains
+     - 3, chains 12 and 15
+     - 3, on existing leaf nets, in chains 12 and 15; no clock buffer added; shift passes through all 16
+       chains
+     - ``eco/apply_change.tcl``, ``make eco-scan``
+   * - router
+     - no marker, one converging run
+     - stopped on DRT-1231; its second run kept 1,326 markers
+     - **one run, 0 markers** after five iterations (1 h 2 min)
+     - ``eco/apply_change.tcl`` log
+   * - equivalence
+     - proved equal to the synthesized revision
+     - 32 next states undecided (``tool:`` row)
+     - ``equiv`` **proves all six items**; ``rtl`` passes
+     - ``signoff run`` (equiv, rtl)
+   * - setup, SS
+     - 1.0 GHz
+     - +32.3 ps
+     - +10.3 ps after 30 threshold-voltage swaps on 21 cells (-187.5 ps as routed)
+     - ``signoff run`` (slack)
+   * - hold, FF
+     - 6 ps goal
+     - +6.80 ps
+     - +7.51 ps
+     - ``signoff run`` (slack, goals)
+   * - power on the workload, TT
+     - at most 120 mW (goal)
+     - 156.4 mW
+     - **83.19 mW, met**
+     - ``signoff run`` (power, goals)
+   * - bench
+     - every run passes
+     - 16 of 16 items
+     - 16 of 16 items, with ``+test=peel_force``
+     - ``signoff run`` (bench)
+
+The revision's whole run ends SIGNOFF OPEN: 27 checks pass, ``frozen`` and ``equiv`` among them, and ``goals``
+is open on the die area alone (``colusa_bpd_eco:goals:die_area_um2``); the DRC draw judged 87 of the die's
+432 windows on the revision's final GDS, and the other 345 were not judged. Its first whole run, on run H,
+had failed on its configuration (``runs/eco_signoff_1_1.rst``). Release 1.0's change-order figures are in
+``doc/eco.rst`` and ``runs/release_1_0.rst``.
+
+What is closed and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the specification (``doc/plan.rst``, ``doc/interface.rst``), the integration notes (``doc/integration.rst``),
+the review table (``doc/design_review.rst``), the reference model, the whole RTL at full size, the twelve-run bench,
+coverage and mutants above their bars, both SDC modes, scan (swap after the floorplan, 16 chains stitched after
+global placement and again by clock leaf after the tree, port buffers), the clock trees with the memory clock
+gates fed from the register tree, the flow to a routed and streamed layout that ``make`` rebuilds, and the
+6 ps hold margin, repaired on the extracted layout (``runs/hold_eco.rst``). ``make handoff`` writes both revisions'
+hand-off views (``build/flow/handoff/base`` and ``build/flow/handoff/eco``), one session for each corner's model.
+
+Open:
+
+- Release 1.1 (``runs/power_recovery.rst``, ``runs/release_1_1.rst``): release 1.0's split of power by unit is
+  not done; it needs a rebuild of release 1.0 through sign-off, and the one started here was ended in its
+  router by memory exhaustion. Setup at SS is +34.3 ps in the base against release 1.0's +50.9 ps (repair
+  after global routing aims at a 30 ps margin), and +10.3 ps in the change order, whose multiplexers sit
+  ahead of the base's hold cells on the memory inputs. Run H's worst path runs from peeling's state register
+  ``u_peel.state[2]`` to the enable of bank 7's write-clock gate (a clock-gating check), the same route as
+  release 1.0's worst path to bank 7's write data, now ending at the gate beside the bank's pin. Run G's
+  worst path, read against the floorplan, is a counter regfile write address that crosses the regfile three
+  times and carries a hold delay cell. The hold cells on functional paths come from skew between the free
+  and the gated branches of the tree and were not addressed; ordering scan leaves by clock arrival removed
+  565 scan-link hold cells but cost 1,106 slew buffers and was dropped.
+- Port hold: the flow chooses one port-budget reference register for all corners, in the hold stage before
+  its clock-buffer swaps, where sign-off chooses one at each corner on the final layout. In run H's second
+  whole run that made the flow read ``ring_in_data[27]`` 4.2 ps better than sign-off at FF; the extraction was
+  the same. The hold stage's 6 ps guard on port paths covers it; judging port paths one corner at a time
+  after the swaps would remove the need (``runs/power_recovery.rst``, "Port hold").
+- Die area and starting utilization (``signoff/pending``): the upright check-list RAM sets the core height.
+  Turned, it has no legal access to 35 of its signal pins (among them ``wd_in[0]``, ``addr_in[0]``, ``addr_in[8]``
+  and ``ce_in``), which lie 24 nm from the end of a 96 nm supply strip on M4 in its LEF, so no choice of
+  connected bits lets the RAM turn. The pin-access trials of ``runs/first_full_pass.rst`` each reported one
+  DRT-0073 per memory, an error that ends pin access, so they show nothing about the other pins.
+- The change-order revision: fill is left out of the ECO's count of 400, a reading of the limit that
+  ``doc/eco.rst`` states. Its setup at SS is +10.3 ps, against the base's +34.3 ps: the patch's multiplexers
+  sit ahead of the base's hold cells on the memory inputs.
+- DRC: on each final GDS of release 1.1 (base and change order) the command's default draw judged 87 of the
+  die's 432 windows, and the other 345 were not judged (``runs/release_1_1.rst``); so it was on each final GDS
+  of release 1.0 (``runs/final_signoff.rst``, ``runs/eco_signoff.rst``). The base's ``--seed`` draws
+  judged 161 more windows, but on full pass 7's GDS, which differs from the final one in ten cell
+  references, so they do not count for the final GDS. Two scripts that ran the platform's deck on the
+  remaining windows outside the sign-off command were removed from the project, and their results are no
+  sign-off claim.
+- Release 1.0's setup at sign-off is +50.9 ps, 13 ps under full pass 6, on the bank 7 write-data path; the
+  cause is not traced beyond the path itself (``runs/restitch_signoff.rst``).
+- The router's incremental runs on this block are slow (about 30 minutes an iteration) and, with delay cells,
+  kept 36 markers that it could not clear (``runs/hold_eco.rst``); the cause is not understood.
+- Release 1.0 (commit 22da0bb) is rebuilt from a clean checkout, and both revisions end SIGNOFF OPEN on the listed
+  misses above and SIGNOFF FAIL under the release bars (``runs/release_1_0.rst``); the design is not signed off.
+  In that rebuild ``make signoff`` exits with status 2: the utilization check fails on its listed miss, and
+  ``make eco-lock`` fails in a checkout that has no locked copy beside it, since its run then judges nothing.
+  Release 1.1's rebuild ran with the locked copy beside the checkout, so ``lock`` passed there; its
+  ``make signoff`` exits with status 2 on the listed utilization miss alone. The two sign-off runs' lines
+  interleave in both logs (``make -O`` does not group recipes that call make).
+
+What the passes rest on, in the sign-off command's own notes: the memories are black boxes taken as their LEF
+pins in DRC and LVS, with typical-only timing views (paths through them are estimates), and their power is their placeholder Liberty power plus the specification's estimates;
+ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted; the
+DRC deck runs on 87 of the die's 432 windows a draw, and markers in the rules that stock blocks also break are not
+judged; the routing check holds the clock nets to the LEF's spacing, not to their double-spacing rule; rtl and
+equiv compare with ``scan_en`` = 0, and a few rtl compare points rest on random cycles rather than a proof.
+
+Also open: the first synthesis is 26% above the planned size; we keep eight lanes because the 640-cycle iteration
+needs them. The counter bypass is reached only by a check list that names one check twice, and its peeling half is
+untested. The optional placement-improvement step of the flow crashes on this floorplan and is switched off
+(``runs/first_placement.rst``).
+
+RTL freeze is declared at commit a8b75f2. The frozen outline is a die of 239.652 x 171.180 um (41,024 um2)
+and a core of 235.332 x 166.860 um (39,267 um2), set by the height of the upright check-list RAM; the
+synthesized cells and macros fill 44.4% of that core (``doc/plan.rst``, RTL freeze). From here an RTL change
+needs a reason from a report, a review or a failing test.
