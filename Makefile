@@ -303,6 +303,7 @@ signoff-base: finish
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory spare-pool || status=1; \
 	exit $$status
 
 # The release bars (signoff run --release: nothing may be open) on both revisions' layouts as they stand,
@@ -318,6 +319,31 @@ release-check-base:
 release-check-eco:
 	(cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) --release --out $(abspath build/signoff)/release_colusa_bpd_eco \
 	  signoff/colusa_bpd_eco.toml)
+
+# DRC draws: six --seed draws of the drc check on each revision's final GDS, each into a folder of its own, run
+# DRC_PARALLEL at a time, then the windows that they and the whole run's default draw judged together
+# (scripts/drc_draws.py). The die is 239.652 by 171.18 um, cut into 24 by 18 windows.
+DRC_SEEDS := 1 2 3 4 5 6
+DRC_JOBS ?= 4
+DRC_PARALLEL ?= 3
+DRC_OUT := $(abspath build/signoff)
+DIE_UM := 239.652 171.18
+.PHONY: drc-draws drc-draws-base drc-draws-eco
+drc-draws:
+	@status=0; \
+	$(MAKE) --no-print-directory drc-draws-base || status=1; \
+	$(MAKE) --no-print-directory drc-draws-eco || status=1; \
+	exit $$status
+
+drc-draws-base:
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	  'signoff run -j $(DRC_JOBS) --seed SEED --only drc --out $(DRC_OUT)/drc_base_seedSEED signoff/colusa_bpd.toml > $(DRC_OUT)/drc_base_seedSEED.log 2>&1'; \
+	$(PYTHON_EXE) scripts/drc_draws.py --die-um $(DIE_UM) $(DRC_OUT)/colusa_bpd $(addprefix $(DRC_OUT)/drc_base_seed,$(DRC_SEEDS))
+
+drc-draws-eco: eco-tree
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	  'cd $(ECO_TREE) && signoff run -j $(DRC_JOBS) --seed SEED --only drc --out $(DRC_OUT)/drc_eco_seedSEED signoff/colusa_bpd_eco.toml > $(DRC_OUT)/drc_eco_seedSEED.log 2>&1'; \
+	$(PYTHON_EXE) scripts/drc_draws.py --die-um $(DIE_UM) $(DRC_OUT)/colusa_bpd_eco $(addprefix $(DRC_OUT)/drc_eco_seed,$(DRC_SEEDS))
 
 # With --record the revision's figures land in the tree's copy of runs/signoff.csv, and its rows replace the
 # revision's rows here (scripts/merge_figures.py), so that a base run recording at the same time keeps its own

@@ -3,18 +3,68 @@ Change-order ECO
 ================
 
 The change order adds the peeled-variable rule, selected by CTRL[4] (PEEL_FORCE). The base revision ships
-without it, and the second revision is the base's final routed database with the rule added as an ECO.
-The RTL, model, bench, cases and specification of the revision are ``eco/change_order.patch``, which
-``make eco-tree`` applies to a copy of the repository in ``build/eco/tree``. The revision's plan and
-interface (in that copy) give the rule, its timing and its review.
+without it. From release 1.2 on, the second revision is a metal-only revision of the base's final routed
+database: the rule is wired from the base's spare cells, and every base-layer mask stays. The RTL, model,
+bench, cases and specification of the revision are ``eco/change_order.patch``, which ``make eco-tree``
+applies to a copy of the repository in ``build/eco/tree``. The revision's plan and interface (in that copy)
+give the rule, its timing and its review, and the base's plan gives the pool (`plan.rst <plan.rst>`_,
+Spare cells).
 
-The figures in the first sections below are release 1.1's: the change order made with ``make eco`` on the
-final base database of the 1.1 working build (run H, flow of commit 28fd12c), with the patch brought up to
-date for 1.1's clocking, and the revision's whole ``signoff run`` from that build
-(``runs/eco_signoff_1_1.rst``). Release 1.0's change order, on release 1.0's base, follows at the end.
+Release 1.1's change order was an all-layer ECO, with new cells, new fill and threshold-voltage swaps. Its
+sections follow the metal-only ones, and release 1.0's come at the end. That flow stays as the fallback
+(``make eco-all``, flow variant ``eco_all``), built only if the metal-only revision misses a target.
+
+Metal-only revision
+===================
+
+``make eco`` synthesizes the patched RTL with the flow's own settings (the netlist that ``equiv`` compares
+with), runs ``eco/metal_change.tcl`` on the base's final database in the flow variant ``eco``, and then the
+flow's report and GDS steps. The script changes connections and wires only. Every instance, fill, taps, tie
+cells and spares included, keeps its name, master, place and orientation, and fill is not placed again.
+
+1. It finds what it connects to by query, from registers and nets that synthesis names:
+   ``u_ring.ctrl_load`` and the terms of its next state, ``u_ring.ring_out_data[4]`` and the read mux ahead
+   of it, ``u_ring.in_data[4]``, ``ring_rst``, ``u_ingest.window_start``, the spine write registers
+   ``u_array.u_xbar_wr.entry_q``, and the loads of ``u_ctrl.win_prior``. It stops where the base's structure
+   is not what the edit expects (the gate kinds of ``ctrl_load``'s next state and of the read mux).
+2. It takes each gate from its region in name order, takes its inputs off the tie net and clears its
+   ``dont_touch``, and wires it.
+3. The wires of every net that gained or lost a pin are removed, and so are the wires of every signal net of
+   a cell within 1 um of a used spare, so the router finds access to the spares' pins. Clock nets keep theirs.
+4. Global routing and the router run once on those nets. If the router stops on a pin without an access
+   point (DRT-1231), the attempt ends, its nets are named in ``eco_access_nets.txt``, and the next attempt,
+   at most three in all, clears them too before its only router run.
+5. The result is written as the variant's ``6_1_fill.odb`` with the base's constraints and scan order.
+
+=============================== ========================================= ===========================================
+part                            spares                                    wiring
+=============================== ========================================= ===========================================
+ring-side bit                   ``spare_ring_0_sync.stage[0]``, 2 NOR2,   next state ``NOT ring_rst AND (write ?
+                                1 AO21, 1 INV, 1 AND2                     in_data[4] : bit)``, with the write term of
+                                                                          ``ctrl_load``
+CTRL read-back                  1 OR2, 1 AND2                             a term of the inverted read mux ahead of
+                                                                          ``ring_out_data[4]``, low at address 1 with
+                                                                          the bit set
+synchronizer                    ``spare_ctrl_0_sync.stage[0]`` and        first stage from the ring-side bit, second
+                                ``[1]``, 1 AO22, 3 INV                    stage loaded on ``window_start``
+``peel_force``                  1 INV, 2 BUF4, 1 BUF in each lane         to the lanes, and its inverse to the prior
+lane, each of eight             1 NAND2, 2 AND2, 1 NOR2, 1 OR2, 9 AO21    LLR bits 0 to 9 of the spine write
+                                                                          registers at full scale when bit 11 is set
+prior                           11 AND2                                   the peeling engine's loads of
+                                                                          ``win_prior``, AND NOT ``peel_force`` (the
+                                                                          register's output is inverted)
+=============================== ========================================= ===========================================
+
+That is 148 spares: 145 gates and 3 flops. The prior's loads are told apart from the window register's
+own enable, the scan chain and the banks' init data by the registers behind their other inputs: a load of
+the peeling engine sees only ``win_prior`` bits and registers of ``u_peel``. The edit's trial on release
+1.1's base is ``runs/spare_trial.rst``.
+
+Release 1.1's all-layer change order
+====================================
 
 How the ECO is made
-===================
+-------------------
 
 ``make eco`` synthesizes the patched RTL with the flow's own settings, patches the base's final database
 with ``eco/apply_change.tcl``, and runs the flow's finish and GDS steps on the result as the flow variant
@@ -49,7 +99,7 @@ revision's, so the patch multiplexes each of the 321 changed macro and register 
 point that it can match, with strong select gates that each serve two multiplexers.
 
 What the ECO changed (release 1.1)
-==================================
+----------------------------------
 
 The logic patch changes 321 of the 16,490 register, macro and port inputs (the banks' write data and
 enables, as in 1.0): 294 gates and 3 registers added, 309 pins rewired and 6 cells removed, and every
@@ -94,7 +144,7 @@ register                                     leaf net                           
 The synchronizer's two stages sit together and in order, 9.4 um from the leaf's driver.
 
 Routing and timing (release 1.1)
-================================
+--------------------------------
 
 3,553 nets lost their wires: those whose pins changed and the signal nets of the 2,352 cells within 1 um of
 a new cell. The router's single run routed them and kept every other wire. It did not stop on a pin without
@@ -132,7 +182,7 @@ spare, less than the base's 34 ps: the ECO keeps the base's hold cells on the me
 swaps stop at their 10 ps target.
 
 Equivalence (release 1.1)
-=========================
+-------------------------
 
 Sign-off's ``equiv`` check holds the ECO's final netlist to the revision's synthesized netlist and proves
 all six of its items: 100 outputs, the next states of 13,723 registers, 13,692 clocks and resets, and 1,947
@@ -141,14 +191,14 @@ macro inputs, with ``scan_en`` at 0. Its ``rtl`` check holds the netlist to the 
 this run, and the project's own miter proof that stood in for it was taken out.
 
 Scan and checks
-===============
+---------------
 
 The scan shift simulation passes through all 16 chains of the ECO's final netlist with the chain order
 that the script wrote (``make eco-scan``). The crossing check finds the new crossing, the PEEL_FORCE bit
 into its synchronizer, and passes it as listed in ``signoff/colusa_bpd_eco.toml``.
 
 Sign-off (release 1.1)
-======================
+----------------------
 
 The revision's whole ``signoff run`` on the 1.1 working build (``runs/eco_signoff_1_1.rst``) ended SIGNOFF
 FAIL with 26 checks passed and three failed, each on the configuration rather than the layout: ``frozen``

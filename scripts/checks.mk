@@ -10,7 +10,7 @@ CHECKS_POWER_RUN ?= build/signoff/colusa_bpd
 OPENROAD_PYTHON := openroad -python -exit -no_splash
 
 .PHONY: checks checks-selftest check-xcheck check-slvt check-utilization check-sram check-pin-access \
-  check-clock-report drc-summary power-breakdown
+  check-clock-report drc-summary power-breakdown spare-pool spare-pool-selftest
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -50,6 +50,15 @@ power-breakdown:
 	  --report $(CHECKS_POWER_RUN)/report.json --limits signoff/colusa_bpd.limits.toml $(if $(POWER_OUT),--out $(POWER_OUT)) \
 	  $(if $(POWER_LABEL),--label '$(POWER_LABEL)')
 
+# Spare cells by region and kind, with their clocks, chain places and padding
+spare-pool:
+	@mkdir -p $(BUILD)
+	$(OPENROAD_PYTHON) scripts/spare_pool.py -- --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains_leaf.tsv \
+	  --out $(BUILD)/spare_pool.tsv
+
+spare-pool-selftest:
+	tests/checks/spare_pool/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains_leaf.tsv
+
 checks-selftest:
 	@status=0; \
 	tests/checks/xcheck/run.sh || status=1; \
@@ -62,4 +71,5 @@ checks-selftest:
 	tests/checks/memory_inputs/run.sh $(CHECKS_ODB) $(RESULTS)/5_4_hold.sdc || status=1; \
 	tests/checks/power_breakdown/run.sh $(CHECKS_ODB) $(CHECKS_POWER_RUN)/power $(CHECKS_POWER_RUN)/report.json \
 	  signoff/colusa_bpd.limits.toml || status=1; \
+	tests/checks/spare_pool/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains_leaf.tsv || status=1; \
 	exit $$status
