@@ -259,7 +259,7 @@ it has the same outline, pins, clocks, resets, port budgets and constraints as t
 views come from its own database into ``build/flow/handoff/eco``, and ``doc/eco.rst`` gives what the ECO
 changed, its slack before and after, and the result of its sign-off run.
 
-From release 1.2 on, the base carries a pool of 961 spare cells (about 1.4% of its standard cells, SLVT
+From release 1.2 on, the base carries a pool of 968 spare cells (about 1.5% of its standard cells, SLVT
 gates, LVT flops in pairs, RVT delay cells and tie cells), and the change order is a metal-only revision
 that wires 148 of them, so the two revisions share every base-layer mask. The spares are generic cells with
 their inputs tied low and their outputs open, in the base's scan chains where they are flops, and they add

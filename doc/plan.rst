@@ -829,7 +829,7 @@ AO21, AO22, OA21      ``AO21x1``, ``AO22x1``,           the forced bits, the syn
 INV, BUF, BUF4        ``INVx2``, ``BUFx2``, ``BUFx4``   polarity, and ``peel_force`` to the lanes
 HOLD                  ``HB4xp67_ASAP7_75t_R``           hold delay, the base's own hold cell
 FLOP                  ``SDFHx1_ASAP7_75t_L``            control bit and synchronizer, in pairs
-TIE                   ``TIELOx1_ASAP7_75t_L``           one for every six spares
+TIE                   ``TIELOx1_ASAP7_75t_L``           one for every six gates or flop pairs
 ===================== ================================= ============================================
 
 Gates are SLVT, since they sit on the lane and prior paths, whose margin cannot be bought back once the
@@ -855,7 +855,7 @@ groups                                            AND2, OR2, AO21, AO22, OA21, I
                                                   and HOLD
 =============== ====================== ========== ======================================== =======================
 
-In all 961 cells, tie cells included, or about 1.4% of the standard cells, and 48 of them flops.
+In all 968 cells, tie cells included, or about 1.5% of the standard cells, and 48 of them flops.
 
 Hold delay cells. In the trial every changed pin kept at least 18.5 ps of hold at FF (the spine
 write registers' data, which the revision's gate delays further) and the synchronizer's second stage 32.3
@@ -908,7 +908,7 @@ whole block         +167.7              -32.2              not on a changed pin
 =================== =================== ================== =================================================
 
 The whole block's hold of -32.2 ps lies on a path that the edit does not touch and was not traced further.
-The edit cleared the nets of 1,423 neighbouring cells and routed 2,025 nets again. The record, with the
+The edit cleared the nets of 1,445 neighbouring cells and routed 2,019 nets again. The record, with the
 three faults that the first trial runs found in the edit script, is ``runs/spare_trial.rst``.
 
 Verification

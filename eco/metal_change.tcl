@@ -163,7 +163,9 @@ foreach net [$block getNets] {
 }
 
 proc take {region kind} {
-  foreach inst [lsort -dictionary [find_insts "^spare_${region}_${kind}_\\d+$"]] {
+  set names [lmap inst [find_insts "^spare_${region}_${kind}_\\d+$"] {$inst getName}]
+  foreach name [lsort -dictionary $names] {
+    set inst [$::block findInst $name]
     if {[lsearch -exact $::used $inst] >= 0} continue
     lappend ::used $inst
     $inst setDoNotTouch 0
@@ -398,9 +400,12 @@ puts "ECO: [llength $::used] spares used ([join [lmap {kind count} $kinds {strin
 # Neighbours
 # The wires of every signal net of a cell within 1 um of a used spare are cleared too, so the router finds
 # access to the spare's pins. Clock nets keep theirs: the spares' padding keeps clock pins of neighbours
-# two sites away, and a rerouted clock net would move the tree's timing.
+# two sites away, and a rerouted clock net would move the tree's timing. So do nets that reach a memory pin
+# or a port, whose hold the base's hold stage set with these wires and which a metal-only revision could
+# only mend with spare delay cells.
 set margin $dbu
 set neighbours 0
+set kept_nets 0
 set near {}
 foreach inst $::used {
   set box [$inst getBBox]
@@ -416,15 +421,25 @@ foreach inst [$block getInsts] {
       incr neighbours
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set macro 0
+        foreach other [$net getITerms] {
+          if {[[[$other getInst] getMaster] isBlock]} {
+            set macro 1
+            break
+          }
+        }
+        if {!$macro} {
           lappend ::changed_nets [$net getName]
+        } else {
+          incr kept_nets
         }
       }
       break
     }
   }
 }
-puts "ECO: $neighbours cells within 1 um of the used spares"
+puts "ECO: $neighbours cells within 1 um of the used spares, $kept_nets of their pins on memory or port nets keep their wires"
 
 # Routing of the nets whose pins changed, and of the neighbours' nets
 set access_nets_file $::env(RESULTS_DIR)/eco_access_nets.txt

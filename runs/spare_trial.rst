@@ -18,7 +18,7 @@ folder:
 2. each spare flop's clock pin moved to the nearest free leaf of its domain's tree,
 3. the revision wired from the pool with no swap (148 spares: 145 gates and 3 flops),
 4. the wires of every changed net and of every signal net of a cell within 1 um of a used spare removed
-   (1,423 cells, 2,025 nets), and those nets routed again globally,
+   (1,445 cells, 2,019 nets), and those nets routed again globally,
 5. timing of every changed pin at SS and FF with global-route parasitics (``eco_trial_pins.tsv``).
 
 The first runs found three faults in the script, each fixed before the figures below:
@@ -57,10 +57,10 @@ Lines from the trial's log:
 .. code-block:: text
 
    Spares: 961 cells, tie cells included (62 NAND2, 62 NOR2, 94 AND2, 66 OR2, 190 AO21, 72 INV, 58 BUF, 74 HOLD, 8 BUF4, 48 FLOP, 42 AO22, 40 OA21)
-   ECO: the prior of the peeling engine forced at 15 pins
+   ECO: the prior of the peeling engine forced at 29 pins
    ECO: 148 spares used (3 SDFHx1_ASAP7_75t_L, 10 NOR2x1_ASAP7_75t_SL, 73 AO21x1_ASAP7_75t_SL, 5 INVx2_ASAP7_75t_SL, 29 AND2x2_ASAP7_75t_SL, 9 OR2x2_ASAP7_75t_SL, 1 AO22x1_ASAP7_75t_SL, 2 BUFx4_ASAP7_75t_SL, 8 BUFx2_ASAP7_75t_SL, 8 NAND2x1_ASAP7_75t_SL)
-   ECO: 1423 cells within 1 um of the used spares
-   ECO: 2025 nets routed again
+   ECO: 1445 cells within 1 um of the used spares
+   ECO: 2019 nets routed again
    ECO trial: setup 167.7 ps, hold -32.2 ps over the whole block
 
 The prior took 11 ``AND2`` where the first estimate had 9, because some of its loads sit behind the base's
