@@ -45,6 +45,9 @@ release 1.0 ECO         clean rebuild, sign-off     +32.3     0        +6.8     
 1.1 ECO on run H        GDS, whole sign-off run     +10.3     0        +7.5        n/a        0       19,285       66,928  eco_signoff_1_1
 release 1.1 base        clean rebuild, sign-off     +34.3     0        +8.0        0          0       19,245       66,637  release_1_1
 release 1.1 ECO         clean rebuild, sign-off     +10.3     0        +7.5        n/a        0       19,285       66,928  release_1_1
+1.2 spare trial on 1.1  global route, no router    +167.7    n/a      -32.2       n/a        n/a     n/a          n/a     spare_trial
+1.2 base                global route                +30.9     0        n/a         0          n/a     n/a          n/a     spare_trial
+1.2 trial at grt        global route, no router     +168.9    n/a      -49.9       n/a        n/a     n/a          n/a     spare_trial
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -69,6 +72,10 @@ its setup swaps; both give the sign-off command's slack. The two release 1.0 row
 at the clock tree they give the slack after the tree's repair with placement parasitics, and at global
 route the flow's slack after its repair there. Run G's final row gives the sign-off command's slack, the
 router's markers once it converged, and standard cells (fill and taps left out, 10,095 um2) and macros. Run H's final row gives the sign-off command's slack (SIGNOFF OPEN on the die area only) and the router's markers once it converged; its area was not taken. The ECO on run H is the change-order revision made on run H's final base, with its setup swaps: the sign-off command's slack (SIGNOFF FAIL on its configuration, ``eco_signoff_1_1.rst``), the router's markers at the end of its one run, and standard cells (fill and taps left out) and macros. The two release 1.1 rows are both revisions rebuilt from a clean checkout of commit e89c0ab; their databases equal run H's final base and the ECO on it byte for byte, and their area is standard cells (fill and taps left out) and macros.
+
+The 1.2 rows: the metal-only trial of the change order on release 1.1's final base, with global-route
+parasitics (whole block); the 1.2 base with its spare pool at global routing (the flow's slack after its
+repair there); and the same trial on that database, before the base's hold stage.
 
 Report excerpts kept here: ``release_1_1.rst`` and ``release_1_1_report.txt`` (release 1.1's rebuild, both verdicts and the release bars), ``release_1_0.rst`` and ``release_1_0_report.txt`` (release 1.0's rebuild, likewise), ``eco_signoff_1_1.rst`` (the change order's first whole run on the 1.1 working build), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off

@@ -67,6 +67,38 @@ The prior took 11 ``AND2`` where the first estimate had 9, because some of its l
 hold cells on separate nets. The prior region was raised from 18 to 24 ``AND2`` before the 1.2 base's
 placement.
 
+Trial on the 1.2 base at global routing
+=======================================
+
+The same script with ``ECO_TRIAL=2`` ran on the 1.2 base's globally routed database (``5_1_grt.odb``), whose
+pool the flow placed, on one thread beside the base's router, after the review's two fixes to the edit
+(``doc/design_review.rst``, S1 and S2): memory and port nets keep their wires, and spares are taken in name
+order.
+
+.. code-block:: text
+
+   ECO: the prior of the peeling engine forced at 29 pins
+   ECO: 146 spares used (3 SDFHx1_ASAP7_75t_L, 10 NOR2x1_ASAP7_75t_SL, 73 AO21x1_ASAP7_75t_SL, 5 INVx2_ASAP7_75t_SL, 27 AND2x2_ASAP7_75t_SL, 9 OR2x2_ASAP7_75t_SL, 1 AO22x1_ASAP7_75t_SL, 2 BUFx4_ASAP7_75t_SL, 8 BUFx2_ASAP7_75t_SL, 8 NAND2x1_ASAP7_75t_SL)
+   ECO: 1333 cells within 1 um of the used spares, 136 of their pins on memory or port nets keep their wires
+   ECO: 1820 nets routed again
+   ECO trial: setup 168.9 ps, hold -49.9 ps over the whole block
+
+================ ================= ================ ====================================================
+region           worst setup, SS   worst hold, FF   worst path
+================ ================= ================ ====================================================
+prior            +200.3 ps         +6.7 ps          ``u_ctrl.win_prior[0]`` to bank 3 ``wdata_in``
+lanes            +557.9            +25.7
+synchronizer     +832.3            +12.9
+ring             +832.3            +13.0
+whole block      +168.9            -49.9            before the base's hold stage
+================ ================= ================ ====================================================
+
+The prior's 9 ``AND2`` (two fewer than on release 1.1, since the 1.2 base's hold cells on ``win_prior`` sit
+differently) hold 200.3 ps of setup, so the base's 65 ps guard is not near. Hold here is the base's before
+its hold stage, with global-route parasitics: the worst prior path (+6.7 ps, and +2.2 ps at one ``AND2``
+input) ends at a memory input, whose hold the base's own hold stage sets after routing, and the edit's gate
+only adds delay to it.
+
 What was not checked
 ====================
 
