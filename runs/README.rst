@@ -45,7 +45,7 @@ release 1.0 ECO         clean rebuild, sign-off     +32.3     0        +6.8     
 1.1 ECO on run H        GDS, whole sign-off run     +10.3     0        +7.5        n/a        0       19,285       66,928  eco_signoff_1_1
 release 1.1 base        clean rebuild, sign-off     +34.3     0        +8.0        0          0       19,245       66,637  release_1_1
 release 1.1 ECO         clean rebuild, sign-off     +10.3     0        +7.5        n/a        0       19,285       66,928  release_1_1
-1.2 spare trial on 1.1  global route, no router    +167.7    n/a      -32.2       n/a        n/a     n/a          n/a     spare_trial
+1.2 spare trial on 1.1  global route, no router     +167.7    n/a      -32.2       n/a        n/a     n/a          n/a     spare_trial
 1.2 base                global route                +30.9     0        n/a         0          n/a     n/a          n/a     spare_trial
 1.2 trial at grt        global route, no router     +168.9    n/a      -49.9       n/a        n/a     n/a          n/a     spare_trial
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
