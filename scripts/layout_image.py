@@ -6,9 +6,11 @@ import subprocess
 import sys
 import tempfile
 
-# Drawn groups and their colours: standard cells, taps, memories, soft blockages, pins and M7 supply straps
+# Drawn groups and their colours: standard cells, spare cells, taps, memories, soft blockages, pins and M7
+# supply straps
 STYLE = {
     "cells": (0x7fb2e5, 0x4a90d9, 0),
+    "spares": (0xf39c12, 0xd35400, 0),
     "taps": (0xb0b0b0, 0xb0b0b0, 0),
     "memories": (0x404040, 0x202020, 0),
     "soft": (0x6fbf4a, 0x4f9f2a, 9),
@@ -33,6 +35,8 @@ def dump(database, output):
             shapes["memories"].append(rect)
         elif master.getName().startswith("TAPCELL"):
             shapes["taps"].append(rect)
+        elif inst.getName().startswith("spare_"):
+            shapes["spares"].append(rect)
         else:
             shapes["cells"].append(rect)
     for blockage in block.getBlockages():
@@ -76,7 +80,7 @@ def render(database, image):
     index = view.show_layout(layout, False)
     view.select_cell(top.cell_index(), index)
     view.clear_layers()
-    for name in ["soft", "cells", "taps", "memories", "straps", "pins"]:
+    for name in ["soft", "cells", "spares", "taps", "memories", "straps", "pins"]:
         props = lay.LayerPropertiesNode()
         props.source_layer_index = layers[name]
         props.source_cellview = index
