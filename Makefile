@@ -75,7 +75,7 @@ route: grt
 # inputs) for the finish steps.
 hold: route
 	@$(STAGE) hold $(RESULTS)/5_4_hold.odb $(STAMP_DIR)/route.key flow/hold_eco.tcl flow/extract_spef.tcl flow/memory_inputs.tcl flow/check_sdc.tcl \
-	  flow/spare_guard.tcl -- \
+	  flow/spare_guard.tcl flow/spare_nets.tcl -- \
 	  $(MAKE) --no-print-directory hold-eco
 
 hold-eco:

@@ -151,6 +151,9 @@ if {$trial == 1} {
   }
 }
 
+# A database from before the hold stage still has tie nets named like their tie cells
+source [file join $flow_dir spare_nets.tcl]
+
 # Spares
 # A spare is taken in name order from its region, loses its tie and its dont_touch, and is wired by
 # connect. Every net that gains or loses a pin is routed again.
@@ -492,6 +495,8 @@ if {$trial} {
     puts "ECO trial: worst hold path through the used spares of $region"
     report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1
   }
+  # The edited database, for sign-off's equivalence and crossing checks ahead of the router
+  write_db $::env(RESULTS_DIR)/eco_trial.odb
   exit
 }
 

@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 # before routing; the goal here is the plain hold requirement, as sign-off judges it.
 source [file join [file dirname [info script]] memory_inputs.tcl]
 source [file join [file dirname [info script]] check_sdc.tcl]
+source [file join [file dirname [info script]] spare_nets.tcl]
 unset_path_exceptions -hold -to [memory_input_pins]
 
 set db [ord::get_db]
