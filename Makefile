@@ -190,7 +190,7 @@ ECO_RETRY = mkdir -p $(2) && rm -f $(2)/eco_access_nets.txt $(3)/$(4)_stopped_*.
 	echo "ECO: the router stopped on pins without access points in three attempts"; exit 1
 
 eco-metal: finish
-	@$(STAGE) eco-metal $(ECO_RESULTS)/6_1_fill.odb $(STAMP_DIR)/finish.key eco/metal_change.tcl -- \
+	@$(STAGE) eco-metal $(ECO_RESULTS)/6_1_fill.odb $(STAMP_DIR)/finish.key eco/metal_change.tcl flow/spare_nets.tcl -- \
 	  $(MAKE) --no-print-directory eco-metal-run
 
 eco-metal-run:
