@@ -239,12 +239,23 @@ eco-all: eco-all-setup
 	@$(STAGE) eco-all-finish $(ECO_ALL_RESULTS)/6_final.gds $(STAMP_DIR)/eco-all-setup.key -- \
 	  $(ORFS) FLOW_VARIANT=$(ECO_ALL_VARIANT) do-finish do-gds
 
-# Disturbance against the specification's limit and a shift through the revision's chains; sign-off's
-# equiv check judges equivalence with the synthesized revision. Every check runs, and the target fails if
-# any of them failed.
+# Stand-in for sign-off's equiv on the revision while it leaves the next states of u_repair.solution undecided
+# (signoff/pending): a combinational miter of the revision's final netlist and its synthesized netlist,
+# registers cut and matched by name, proved by ABC (eco/prove_eco.tcl). The spare flops that the revision uses
+# take the names of the registers that they implement.
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
+ECO_RENAME := spare_ring_0_sync.stage[0] u_ring.ctrl_peel_force \
+  spare_ctrl_0_sync.stage[0] u_peel_force_sync.stage[0] spare_ctrl_0_sync.stage[1] u_peel_force_sync.stage[1]
+.PHONY: eco-prove
+eco-prove: eco
+	ECO_GOLD=$(ECO_SYNTH)/1_2_yosys.v ECO_GATE=$(ECO_RESULTS)/6_final.v ECO_LIBERTY='$(ECO_LIBERTY)' ECO_RENAME='$(ECO_RENAME)' \
+	  yosys -c eco/prove_eco.tcl
+
+# A metal-only change (nothing added, moved, removed or resized), a shift through the revision's chains, and
+# the miter proof that stands in for equiv. Every check runs, and the target fails if any of them failed.
 eco-checks: eco
 	@status=0; \
-	for check in eco-count eco-scan; do \
+	for check in eco-count eco-scan eco-prove; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
