@@ -99,6 +99,46 @@ its hold stage, with global-route parasitics: the worst prior path (+6.7 ps, and
 input) ends at a memory input, whose hold the base's own hold stage sets after routing, and the edit's gate
 only adds delay to it.
 
+Sign-off's logic checks on the trial's netlist
+==============================================
+
+The trial's edited database was given to ``signoff run --only equiv,crossings,structure`` with the revision's
+configuration, from the patched tree, before the base's router had finished.
+
+The first run stopped in ``equiv``: the Verilog netlist held a cell and a wire of one name, since
+``flow/spares.tcl`` names each tie cell's net after the cell (``spare_ctrl_tie_0``), and Yosys does not read
+that back. The base's own ``equiv``, ``rtl`` and ``gatesim`` would have stopped the same way. The hold stage
+now renames those nets (``flow/spare_nets.tcl``), the last of our steps before the netlist is written, so the
+base that was already placed needed no new run, and the trial does the same.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 22 s
+   PASS  crossings    10 of 10 items passed, 46 s
+   ERROR equiv        5 of 6 items passed, 657 s
+           error registers: 32 of 13746 registers' next states are undecided: u_repair.solution[0], u_repair.solution[10], u_repair.solution[11], u_repair.solution[12], u_repair.solution[13] and 27 more
+
+``crossings`` accepts the synchronizer built from spares, with the entry that names them. ``equiv`` proves the
+ports, outputs, clocks, resets and macro inputs but leaves the 32 next states of ``u_repair.solution``
+undecided, as release 1.0's did: the GF(2) elimination, which the revision does not touch, and which
+synthesis built differently in the base's netlist and in the revision's. Release 1.1's revision had been
+proved whole, on a revision netlist in which synthesis happened to build it alike. ``signoff/pending`` lists
+it with a reason that starts with ``tool:``, and the project's miter proof (``eco/prove_eco.tcl``, taken back
+from release 1.0 with two changes: the used spare flops take the names of their registers, and Yosys's
+register-kind suffixes are dropped on both sides) stands in:
+
+.. code-block:: text
+
+   ECO proof: 28544 outputs and 14064 inputs compared, 135 points in one netlist only
+   RESULT eco_equivalence: PASS, the netlists are equivalent
+
+The 135 one-sided points are the unused spare flops' state, which drives nothing but scan. With the two
+synchronizer stages' names swapped in the rename list, the same proof fails:
+
+.. code-block:: text
+
+   ERROR: TCL interpreter returned an error: RESULT eco_equivalence: FAIL, the miter of the two netlists is not proved constant
+
 What was not checked
 ====================
 
