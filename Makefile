@@ -161,8 +161,8 @@ ECO_SYNTH := $(ECO_FLOW)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 
-.PHONY: eco eco-synth eco-metal eco-metal-run eco-trial eco-all eco-all-apply eco-all-apply-run eco-all-setup \
-  eco-all-setup-run eco-signoff-run eco-checks eco-count eco-count-selftest eco-scan eco-lock eco-bench signoff-base signoff-eco
+.PHONY: eco eco-synth eco-metal eco-metal-run eco-trial eco-all eco-all-edit eco-all-edit-run signoff-eco-all \
+  eco-signoff-run eco-checks eco-count eco-count-selftest eco-scan eco-lock eco-bench signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
 eco-synth: eco-tree
@@ -207,37 +207,25 @@ eco-trial: grt
 	$(ORFS) FLOW_VARIANT=eco_trial run RUN_SCRIPT=$(CURDIR)/eco/metal_change.tcl RUN_LOG_NAME_STEM=6_metal_trial \
 	  ECO_BASE_VARIANT=base ECO_BASE_STAGE=$(ECO_TRIAL_STAGE) ECO_TRIAL=2
 
-# Fallback: the release 1.1 all-layer ECO (new cells, legalization, fill and setup swaps) in the flow variant
-# eco_all, built only when the metal-only revision misses a target. eco/logic_patch.py leaves the spares out of
-# the base netlist.
+# Fallback, built only if the metal-only revision misses a target: the same edit with new cells in the spares'
+# places, legalized beside the locked base, with fill placed again (eco/metal_change.tcl, ECO_NEW_CELLS = 1), in
+# the flow variant eco_all, judged by signoff/colusa_bpd_eco_all.toml
 ECO_ALL_VARIANT := eco_all
 ECO_ALL_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_ALL_VARIANT)
 ECO_ALL_LOGS := $(BUILD)/logs/asap7/colusa_bpd/$(ECO_ALL_VARIANT)
-eco-all-apply: finish eco-synth
-	@$(STAGE) eco-all-apply $(ECO_ALL_RESULTS)/5_route.odb $(STAMP_DIR)/finish.key $(STAMP_DIR)/eco-synth.key \
-	  eco/apply_change.tcl eco/logic_patch.py -- \
-	  $(MAKE) --no-print-directory eco-all-apply-run
+eco-all-edit: finish
+	@$(STAGE) eco-all-edit $(ECO_ALL_RESULTS)/6_1_fill.odb $(STAMP_DIR)/finish.key eco/metal_change.tcl flow/spare_nets.tcl -- \
+	  $(MAKE) --no-print-directory eco-all-edit-run
 
-eco-all-apply-run:
-	@$(call ECO_RETRY,$(ECO_ALL_VARIANT),$(ECO_ALL_RESULTS),$(ECO_ALL_LOGS),5_eco,eco/apply_change.tcl,ECO_BASE_VARIANT=base ECO_REVISION_ODB=$(ECO_SYNTH)/1_synth.odb)
+eco-all-edit-run:
+	@$(call ECO_RETRY,$(ECO_ALL_VARIANT),$(ECO_ALL_RESULTS),$(ECO_ALL_LOGS),6_metal,eco/metal_change.tcl,ECO_BASE_VARIANT=base ECO_NEW_CELLS=1)
 
-# Setup repair of the fallback by threshold-voltage swaps (eco/setup_swaps.tcl). It reads a copy of the
-# routed ECO taken once for each run of eco-all-apply, and its result replaces 5_route.odb for the finish steps.
-eco-all-setup: eco-all-apply
-	@$(STAGE) eco-all-setup $(ECO_ALL_RESULTS)/5_5_setup.odb $(STAMP_DIR)/eco-all-apply.key eco/setup_swaps.tcl -- \
-	  $(MAKE) --no-print-directory eco-all-setup-run
+eco-all: eco-all-edit eco-synth
+	@$(STAGE) eco-all-finish $(ECO_ALL_RESULTS)/6_final.gds $(STAMP_DIR)/eco-all-edit.key -- \
+	  $(ORFS) FLOW_VARIANT=$(ECO_ALL_VARIANT) do-6_final.sdc do-6_report do-gds
 
-eco-all-setup-run:
-	if ! cmp -s $(STAMP_DIR)/eco-all-apply.key $(ECO_ALL_RESULTS)/5_4_eco.key; then \
-	  cp $(ECO_ALL_RESULTS)/5_route.odb $(ECO_ALL_RESULTS)/5_4_eco.odb && cp $(STAMP_DIR)/eco-all-apply.key $(ECO_ALL_RESULTS)/5_4_eco.key; \
-	fi
-	$(call ORFS_CALL,$(ROUTE_CORES)) FLOW_VARIANT=$(ECO_ALL_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/setup_swaps.tcl \
-	  RUN_LOG_NAME_STEM=5_5_setup
-	cp $(ECO_ALL_RESULTS)/5_5_setup.odb $(ECO_ALL_RESULTS)/5_route.odb
-
-eco-all: eco-all-setup
-	@$(STAGE) eco-all-finish $(ECO_ALL_RESULTS)/6_final.gds $(STAMP_DIR)/eco-all-setup.key -- \
-	  $(ORFS) FLOW_VARIANT=$(ECO_ALL_VARIANT) do-finish do-gds
+signoff-eco-all: eco-all eco-tree
+	(cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/colusa_bpd_eco_all.toml)
 
 # Stand-in for sign-off's equiv on the revision while it leaves the next states of u_repair.solution undecided
 # (signoff/pending): a combinational miter of the revision's final netlist and its synthesized netlist,

@@ -11,8 +11,15 @@ give the rule, its timing and its review, and the base's plan gives the pool (`p
 Spare cells).
 
 Release 1.1's change order was an all-layer ECO, with new cells, new fill and threshold-voltage swaps. Its
-sections follow the metal-only ones, and release 1.0's come at the end. That flow stays as the fallback
-(``make eco-all``, flow variant ``eco_all``), built only if the metal-only revision misses a target.
+sections follow the metal-only ones, and release 1.0's come at the end. Their scripts (``eco/apply_change.tcl``,
+``eco/logic_patch.py`` and ``eco/setup_swaps.tcl``) are in release 1.1's commit e89c0ab. With the rule placed
+as release 1.2 places it, their logic patch grew to 370 added and 269 removed cells on release 1.1's base, over
+the limit of 400, because it copies the revision's gates wherever synthesis built a cone differently. The
+fallback is therefore the metal-only edit itself with new cells (``make eco-all``, flow variant ``eco_all``,
+``signoff/colusa_bpd_eco_all.toml``): each cell that the edit would take from the pool is a new cell of the
+same kind in the spare's place, legalized beside the locked base, the three new flops join the clock leaves
+and chains of their spare pairs, and fill is placed again. It is built only if the metal-only revision misses
+a target.
 
 Metal-only revision
 ===================

@@ -5,6 +5,10 @@
 # written against the base netlist by query, from registers and nets that synthesis names. doc/eco.rst
 # gives the gate-level edit and the revision RTL that it implements.
 #
+# With ECO_NEW_CELLS = 1 it is the all-layer fallback instead: each gate or flop that the edit would take from
+# the pool is a new cell of the same kind in the spare's place (eco_ in place of spare_), legalized beside the
+# locked base, the new flops join the clock leaf and scan chain of their spare pair, and fill is placed again.
+#
 # ECO_BASE_VARIANT names the base's results folder beside this variant's, and ECO_BASE_STAGE the database
 # there (6_final unless set). With ECO_TRIAL = 1 the base has no pool (release 1.1): the pool is created and
 # legalized first, as the base flow would place it, and the run stops after global routing with the timing of
@@ -16,6 +20,7 @@ load_design ../$::env(ECO_BASE_VARIANT)/$base_stage.odb ../$::env(ECO_BASE_VARIA
 set base_results [file normalize $::env(RESULTS_DIR)/../$::env(ECO_BASE_VARIANT)]
 set_thread_count $::env(NUM_CORES)
 set trial [expr {[info exists ::env(ECO_TRIAL)] ? $::env(ECO_TRIAL) : 0}]
+set ::new_cells_mode [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS)}]
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 
 set block [ord::get_db_block]
@@ -84,7 +89,13 @@ proc past_buffers {net} {
 
 # Pool for the trial on a base without one
 # Fill is taken out so the new spares can be legalized beside the locked cells of the base.
-if {$trial == 1} {
+set fillers {}
+if {$trial == 1 || $::new_cells_mode} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
   remove_fillers
 }
 global_route -start_incremental
@@ -159,6 +170,7 @@ source [file join $flow_dir spare_nets.tcl]
 # connect. Every net that gains or loses a pin is routed again.
 set ::changed_nets {}
 set ::used {}
+set ::new_cells {}
 foreach net [$block getNets] {
   if {[string match spare_*_tie_* [$net getName]]} {
     $net setDoNotTouch 0
@@ -171,6 +183,9 @@ proc take {region kind} {
     set inst [$::block findInst $name]
     if {[lsearch -exact $::used $inst] >= 0} continue
     lappend ::used $inst
+    if {$::new_cells_mode} {
+      return [new_cell $inst [regsub {^spare_} $name eco_]]
+    }
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -183,9 +198,50 @@ proc take {region kind} {
   utl::error FLW 943 "no free $kind spare left in region $region"
 }
 
+# A new cell of a spare's kind in the spare's place, for the all-layer fallback
+proc new_cell {spare name} {
+  set inst [odb::dbInst_create $::block [$spare getMaster] $name]
+  $inst setLocation {*}[$spare getLocation]
+  $inst setPlacementStatus PLACED
+  lappend ::new_cells $inst
+  return $inst
+}
+
+# A new flop goes into the scan chain right after another: it takes over what that flop's QN drove
+proc chain_after {anchor inst} {
+  set net [pin_net $anchor QN]
+  set out [odb::dbNet_create $::block "eco_[$inst getId]_qn"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  [$inst findITerm SI] connect $net
+  [$inst findITerm QN] connect $out
+  lappend ::changed_nets [$net getName] [$out getName]
+  lappend ::chain_inserts [list [$anchor getName] [$inst getName]]
+}
+set ::chain_inserts {}
+
 proc take_flop {region pair stage} {
   set inst [find_inst "^spare_${region}_${pair}_sync\\.stage\\\\\\\[$stage\\\\\\\]$"]
   lappend ::used $inst
+  if {$::new_cells_mode} {
+    set flop [new_cell $inst [regsub {^spare_} [$inst getName] eco_]]
+    foreach pin {CLK SE} {
+      [$flop findITerm $pin] connect [pin_net $inst $pin]
+    }
+    lappend ::changed_nets [[pin_net $inst CLK] getName] [[pin_net $inst SE] getName]
+    set last [find_inst "^spare_${region}_${pair}_sync\\.stage\\\\\\\[1\\\\\\\]$"]
+    foreach entry $::chain_inserts {
+      if {[lindex $entry 0] eq [$last getName] || [string match "eco_${region}_${pair}_sync*" [lindex $entry 0]]} {
+        set last [$::block findInst [lindex $entry 1]]
+      }
+    }
+    chain_after $last $flop
+    return $flop
+  }
   # In the trial on a base without a pool the new flops are not in a scan chain yet
   if {[[$inst findITerm QN] getNet] eq "NULL"} {
     [$inst findITerm QN] connect [odb::dbNet_create $::block "eco_[$inst getId]_qn"]
@@ -400,6 +456,27 @@ foreach inst $::used {
 }
 puts "ECO: [llength $::used] spares used ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }])"
 
+# The fallback's new cells are legalized with every cell of the base locked, two sites of padding beside
+# each
+if {$::new_cells_mode} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::new_cells $inst] >= 0} {
+      dpl::set_padding_inst $inst 2 2
+      continue
+    }
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+  set ::used $::new_cells
+  puts "ECO: [llength $::new_cells] new cells in the spares' places, legalized"
+}
+
 # Neighbours
 # The wires of every signal net of a cell within 1 um of a used spare are cleared too, so the router finds
 # access to the spare's pins. Clock nets keep theirs: the spares' padding keeps clock pins of neighbours
@@ -524,7 +601,54 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt {*}$:
   utl::error FLW 949 "the router stopped on [expr {[llength $pins] / 3}] pins without access points"
 }
 
-# Results for the flow's report and GDS steps, which read 6_1_fill
+# Fill of the fallback, placed again; a filler that fits back in its old place takes its old name
+if {$::new_cells_mode} {
+  filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+  set old_fillers [dict create]
+  foreach entry $fillers {
+    lassign $entry name master x y orient
+    dict set old_fillers [list $master $x $y $orient] $name
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ECO_FILLER_* [$inst getName]]} continue
+    set key [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $old_fillers $key]} {
+      $inst rename [dict get $old_fillers $key]
+    }
+  }
+  global_connect
+  check_placement
+}
+
+# Results for the flow's report and GDS steps, which read 6_1_fill, and the scan order with the fallback's
+# new flops
 file copy -force $base_results/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $base_results/scan_chains_leaf.tsv $::env(RESULTS_DIR)/scan_chains_leaf.tsv
+set in [open $base_results/scan_chains_leaf.tsv r]
+set out [open $::env(RESULTS_DIR)/scan_chains_leaf.tsv w]
+set inserts [dict create]
+foreach entry $::chain_inserts {
+  dict set inserts [lindex $entry 0] [lindex $entry 1]
+}
+set position 0
+set current ""
+while {[gets $in line] >= 0} {
+  if {[string match "#*" $line]} {
+    puts $out $line
+    continue
+  }
+  lassign [split $line "\t"] chain old_position name clock
+  if {$chain ne $current} {
+    set current $chain
+    set position 0
+  }
+  puts $out "$chain\t$position\t$name\t$clock"
+  incr position
+  while {[dict exists $inserts $name]} {
+    set name [dict get $inserts $name]
+    puts $out "$chain\t$position\t$name\t$clock"
+    incr position
+  }
+}
+close $in
+close $out
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
