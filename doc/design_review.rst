@@ -371,3 +371,20 @@ and every region holding at least twice what the edit takes.
 |     |                                                                           |          | capacitance limit in its Liberty view.                                   |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 
+The first runs of the 1.2 base and of the edit found Q1 and Q2, both in the pool script.
+
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+| id  | failing case                                                              | severity | fix, or reason for none                                                  | covered by                       |
++=====+===========================================================================+==========+==========================================================================+==================================+
+| Q1  | flow/spares.tcl named each tie net after its tie cell (spare_ctrl_tie_0). | high     | The hold stage renames those nets (flow/spare_nets.tcl), the last of our | equiv, structure and crossings   |
+|     | The database allows it, but the final Verilog then holds a wire and a     |          | steps before the netlist is written, so the base that was already placed | on the trial netlist             |
+|     | cell of one name, and Yosys stops reading it: sign-off's equiv stopped on |          | needed no new run.                                                       | (runs/spare_trial.rst); the 1.2  |
+|     | the edit's trial netlist, and the base's equiv, rtl and gatesim would     |          |                                                                          | base's sign-off run              |
+|     | have stopped the same way.                                                |          |                                                                          |                                  |
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+| Q2  | The pool is added after the flow has tied every cell's supply pins, and   | high     | The hold stage ties the spares' supply pins with their dont_touch lifted | grid in the 1.2 base's sign-off  |
+|     | global_connect skips dont_touch cells, so on the first 1.2 base the VDD   |          | for it, and fails if any pin stays open; it failed so on the tree's      | run (runs/base_1_2.rst)          |
+|     | and VSS pins of 920 spare cells (1,840 pins) were on no net: sign-off's   |          | database before the fix. The base's hold and finish ran again, and the   |                                  |
+|     | grid check failed on them. LVS, which traces metal, passed.               |          | revision's edit started over from the new base.                          |                                  |
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+

@@ -814,7 +814,10 @@ Spare cells
 
 ``flow/spares.tcl`` adds the pool right after global placement, before the scan stitch, so the RTL,
 synthesis and floorplan are those of release 1.1. Gates and tie cells are ``dont_touch``, so repair leaves
-them alone. Flops are not, because the tree builder stops on a ``dont_touch`` sink (ODB-0370).
+them alone. Flops are not, because the tree builder stops on a ``dont_touch`` sink (ODB-0370). The hold stage,
+the last step before the final netlist, ties the spares' supply pins, which the flow had tied for every other
+cell before the pool existed, and renames each tie net apart from its tie cell, since a Verilog netlist cannot
+hold a wire and a cell of one name (``flow/spare_nets.tcl``).
 
 We sized the pool from a trial of the revision on release 1.1's routed base (`Trial on release 1.1`_). It
 needs 148 cells: 145 gates and 3 flops.
