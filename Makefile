@@ -161,7 +161,7 @@ ECO_SYNTH := $(ECO_FLOW)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_RESULTS := $(BUILD)/results/asap7/colusa_bpd/$(ECO_VARIANT)
 ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flow/config.mk flow/synth_keep.tcl
 
-.PHONY: eco eco-synth eco-metal eco-metal-run eco-trial eco-all eco-all-edit eco-all-edit-run signoff-eco-all \
+.PHONY: eco eco-finish-run eco-synth eco-metal eco-metal-run eco-trial eco-all eco-all-edit eco-all-edit-run signoff-eco-all \
   eco-signoff-run eco-checks eco-count eco-count-selftest eco-scan eco-lock eco-bench signoff-base signoff-eco
 
 # The tree's RTL list is known only once it is patched, so the shell expands it.
@@ -196,9 +196,15 @@ eco-metal: finish
 eco-metal-run:
 	@$(call ECO_RETRY,$(ECO_VARIANT),$(ECO_RESULTS),$(ECO_LOGS),6_metal,eco/metal_change.tcl,ECO_BASE_VARIANT=base)
 
+# The flow's own 6_final.sdc step copies the router's constraints, which this variant has not got, so the
+# edit's constraints are copied instead.
 eco: eco-metal eco-synth
 	@$(STAGE) eco-finish $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/eco-metal.key -- \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	  $(MAKE) --no-print-directory eco-finish-run ECO_FINISH_VARIANT=$(ECO_VARIANT)
+
+eco-finish-run:
+	cp $(BUILD)/results/asap7/colusa_bpd/$(ECO_FINISH_VARIANT)/6_1_fill.sdc $(BUILD)/results/asap7/colusa_bpd/$(ECO_FINISH_VARIANT)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_FINISH_VARIANT) do-6_report do-gds
 
 # Trial of the metal-only edit on an earlier database of the base (ECO_TRIAL_STAGE, the global route by
 # default): the edit, then global routing and the timing of every changed pin in eco_trial_pins.tsv, no router
@@ -222,7 +228,7 @@ eco-all-edit-run:
 
 eco-all: eco-all-edit eco-synth
 	@$(STAGE) eco-all-finish $(ECO_ALL_RESULTS)/6_final.gds $(STAMP_DIR)/eco-all-edit.key -- \
-	  $(ORFS) FLOW_VARIANT=$(ECO_ALL_VARIANT) do-6_final.sdc do-6_report do-gds
+	  $(MAKE) --no-print-directory eco-finish-run ECO_FINISH_VARIANT=$(ECO_ALL_VARIANT)
 
 signoff-eco-all: eco-all eco-tree
 	(cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/colusa_bpd_eco_all.toml)

@@ -1,4 +1,5 @@
-# Cell references and top-level shapes that differ between two GDS files of the block (a report, no verdict)
+# Cell references and top-level shapes that differ between two GDS files of the block, by cell and layer
+# (a report, no verdict)
 # Run as: $PYTHON_EXE scripts/gds_diff.py A.gds B.gds
 import collections
 import sys
@@ -30,3 +31,9 @@ for kind, old, new in (("cell references", first[0], second[0]), ("top-level sha
     for label, items in (("-", removed), ("+", added)):
         for key in sorted(items)[:50]:
             print(f"  {label} {key[0]} {key[1]}")
+    # Counts by referenced cell and by layer, which name the masks that changed
+    for label, items in (("only in the first", removed), ("only in the second", added)):
+        groups = collections.Counter()
+        for key, count in items.items():
+            groups[key[0]] += count
+        print(f"  {label}, by cell or layer: " + ", ".join(f"{name} {count}" for name, count in sorted(groups.items())))
