@@ -317,35 +317,36 @@ and every region holding at least twice what the edit takes.
 |     | and 30 threshold-voltage swaps on 21 cells, some of them registers, gave  |          | peeling's write by a prior of 511 (128.6 ps from win_prior). A no-swap   | fail with a 130 ps guard on      |
 |     | the 198 ps back. A metal-only revision can swap nothing, and the base's   |          | trial on release 1.1's routed base, wired from the pool at its places,   | release 1.1's base; the revision |
 |     | hold repair spends setup exactly at the bank write pins.                  |          | kept +197.6 ps on the prior and +568.6 ps on the lanes at SS with        | bench with the reshaped RTL (16  |
-|     |                                                                           |          | global-route parasitics. The edit adds at most 51 ps to a base path, so  | of 16 items)                     |
-|     |                                                                           |          | the base keeps 65 ps there, checked by the hold stage. The revision's    |                                  |
-|     |                                                                           |          | own sign-off on the 1.2 base has not run yet.                            |                                  |
+|     |                                                                           |          | global-route parasitics. The edit adds at most 51 ps to a base path, so  | of 16 items); the revision's     |
+|     |                                                                           |          | the base keeps 65 ps there, checked by the hold stage. On the 1.2        | whole sign-off run               |
+|     |                                                                           |          | working base the revision signs off at +38.6 ps of setup at SS with no   | (runs/base_1_2.rst)              |
+|     |                                                                           |          | swap, its worst path the base's.                                         |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | M2  | Twice what the patch needs, by kind, gives no delay cell, since release   | high     | Every region holds two HB4xp67 delay cells, and the two flop regions     | trial (runs/spare_trial.rst);    |
 |     | 1.1's patch had none, but the revision must keep +6 ps of hold at FF and  |          | eight, at least two beside each spare flop pair and each ring-side spare | pool counts in flow/spares.tcl;  |
-|     | may mend hold only with spares. The ring-side bit loaded into a spare     |          | flop. The trial's worst hold at FF was +18.5 ps on a changed pin (a      | the revision's sign-off slack,   |
-|     | flop on another leaf, and the synchronizer's load path, are short paths.  |          | spine write register's data), +32.3 ps from the first synchronizer stage | not run yet                      |
-|     |                                                                           |          | to the second and +59.4 ps on the ring, so the revision needs none. The  |                                  |
+|     | may mend hold only with spares. The ring-side bit loaded into a spare     |          | flop. The trial's worst hold at FF was +18.5 ps on a changed pin (a      | the revision's sign-off run,     |
+|     | flop on another leaf, and the synchronizer's load path, are short paths.  |          | spine write register's data), +32.3 ps from the first synchronizer stage | hold +7.60 ps at FF              |
+|     |                                                                           |          | to the second and +59.4 ps on the ring, so the revision needs none. The  | (runs/base_1_2.rst)              |
 |     |                                                                           |          | forcing gates sit ahead of the memory-input hold cells: the lanes'       |                                  |
 |     |                                                                           |          | before the spine registers, the prior's at the peeling engine's loads.   |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
-| M3  | Near the controller and the ring target many registers sit behind clock   | high     | Each spare flop's clock pin is on its domain's port net when the pool is | make spare-pool on the 1.2 base; |
-|     | gates. A spare flop hung on its nearest register's clock net can sit      |          | placed, which no clock gate divides, so the tree builder hangs it on a   | tests/checks/spare_pool (a spare |
-|     | below one, and as the control bit or a synchronizer stage it then loads   |          | free leaf. scripts/spare_pool.py lists every spare flop's leaf and fails | flop moved onto a gate's output  |
-|     | only while that gate is open. equiv proves each register's clock and      |          | on one below a clock gate.                                               | fails)                           |
-|     | enable, and the revision may not move a clock pin.                        |          |                                                                          |                                  |
+| M3  | Near the controller and the ring target many registers sit behind clock   | high     | Each spare flop's clock pin is on its domain's port net when the pool is | make spare-pool on the 1.2 base  |
+|     | gates. A spare flop hung on its nearest register's clock net can sit      |          | placed, which no clock gate divides, so the tree builder hangs it on a   | (822 of 822 spares, no fault);   |
+|     | below one, and as the control bit or a synchronizer stage it then loads   |          | free leaf. scripts/spare_pool.py lists every spare flop's leaf and fails | tests/checks/spare_pool (a spare |
+|     | only while that gate is open. equiv proves each register's clock and      |          | on one below a clock gate.                                               | flop moved onto a gate's output  |
+|     | enable, and the revision may not move a clock pin.                        |          |                                                                          | fails)                           |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | M4  | The scan stitch keeps a synchronizer's two stages together only by its    | high     | Spare pairs are named spare_REGION_N_sync.stage[0] and [1]. The stitch   | make spare-pool (split pair);    |
 |     | name pattern, so otherwise-named spare pairs come apart at the restitch   |          | takes a spare pair as one unit in name order and the restitch keeps it   | check-floorplan on the placed    |
 |     | after the tree, and a first stage then also drives an unrelated flop's    |          | one unit. The revision renames nothing, and its crossing entry names     | 1.2 base (no chain ends on a     |
 |     | scan input. The revision cannot rename an instance, since frozen and the  |          | spare_ring_0_sync.stage[0] and spare_ctrl_0_sync.stage[0].               | first stage); crossings in the   |
-|     | change count match by name, so a crossing entry naming                    |          |                                                                          | revision's sign-off, not run yet |
-|     | u_ring.ctrl_peel_force* would match nothing.                              |          |                                                                          |                                  |
+|     | change count match by name, so a crossing entry naming                    |          |                                                                          | revision's sign-off run, 10 of   |
+|     | u_ring.ctrl_peel_force* would match nothing.                              |          |                                                                          | 10 items                         |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | M5  | The base places cells with one site of padding, and the 1.0 and 1.1       | medium   | Every spare has two sites of padding, set again before each detailed     | make spare-pool (padding); the   |
-|     | change orders met DRT-1231 (no access point on a neighbour's scan-enable  |          | placement (flow/spare_padding.tcl). The revision clears the wires of     | revision's router run on the 1.2 |
-|     | pin) until new cells had two. Spares packed at one site meet the same,    |          | every signal net of a cell within 1 um of a used spare (1,423 cells in   | base, not run yet                |
-|     | and each stop costs a restart from the base.                              |          | the trial), which changes only metal, and a stopped router names its     |                                  |
+|     | change orders met DRT-1231 (no access point on a neighbour's scan-enable  |          | placement (flow/spare_padding.tcl). The revision clears the wires of     | revision's router on the 1.2     |
+|     | pin) until new cells had two. Spares packed at one site meet the same,    |          | every signal net of a cell within 1 um of a used spare (1,423 cells in   | base: one attempt, no DRT-1231,  |
+|     | and each stop costs a restart from the base.                              |          | the trial), which changes only metal, and a stopped router names its     | 0 markers                        |
 |     |                                                                           |          | nets for the next attempt.                                               |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 
@@ -356,9 +357,9 @@ and every region holding at least twice what the edit takes.
 | S1  | The 1 um neighbour clearing removed the wires of nets that reach memory   | medium   | Nets that reach a memory pin or a port keep their wires in the clearing, | eco/metal_change.tcl's neighbour |
 |     | pins: on the 1.2 base after the tree, 60 of the 1,861 cleared nets reach  |          | as clock nets do; the script reports how many pins that kept. The        | count in the 1.2 trial and in    |
 |     | 77 SRAM pins (35 inputs, 42 outputs) on seven banks, a schedule RAM and   |          | revision's own sign-off judges its hold, and a shortfall could be mended | make eco; the revision's         |
-|     | lane 1's message RAM, among them bank 4 wdata_in[57] and bank 6 ren_in.   |          | only with the regions' spare delay cells.                                | sign-off slack, not run yet      |
-|     | Memory inputs have the block's tightest hold, which the hold stage set on |          |                                                                          |                                  |
-|     | the routed wires, and a metal-only revision can neither swap nor add      |          |                                                                          |                                  |
+|     | lane 1's message RAM, among them bank 4 wdata_in[57] and bank 6 ren_in.   |          | only with the regions' spare delay cells.                                | sign-off run: 136 memory and     |
+|     | Memory inputs have the block's tightest hold, which the hold stage set on |          |                                                                          | port pins kept their wires, hold |
+|     | the routed wires, and a metal-only revision can neither swap nor add      |          |                                                                          | +7.60 ps at FF                   |
 |     | cells.                                                                    |          |                                                                          |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | S2  | take picked spares in the order of their object handles, not their names, | low      | Spares are now taken in name order.                                      | the used-spare lists of the 1.2  |

@@ -261,7 +261,7 @@ changed, its slack before and after, and the result of its sign-off run.
 
 From release 1.2 on, the base carries a pool of 968 spare cells (about 1.5% of its standard cells, SLVT
 gates, LVT flops in pairs, RVT delay cells and tie cells), and the change order is a metal-only revision
-that wires 148 of them, so the two revisions share every base-layer mask. The spares are generic cells with
+that wires 146 of them, so the two revisions share every base-layer mask. The spares are generic cells with
 their inputs tied low and their outputs open, in the base's scan chains where they are flops, and they add
 only their leakage and the flops' clock load to the base's power. A later functional change can use the
 rest of the pool in the same way (``doc/plan.rst``, Spare cells).

@@ -820,7 +820,8 @@ cell before the pool existed, and renames each tie net apart from its tie cell, 
 hold a wire and a cell of one name (``flow/spare_nets.tcl``).
 
 We sized the pool from a trial of the revision on release 1.1's routed base (`Trial on release 1.1`_). It
-needs 148 cells: 145 gates and 3 flops.
+needs 148 cells there: 145 gates and 3 flops (on the 1.2 base 146, since two of the prior's gates fall
+away where the base's hold cells sit differently).
 
 ===================== ================================= ============================================
 kind                  cell                              used for

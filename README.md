@@ -15,6 +15,11 @@ is its base layout. **Neither revision is signed off.** The base and the change 
 [signoff/pending](signoff/pending) lists, and under the release bars (`make release-check`) both end
 SIGNOFF FAIL on that item.
 
+Release 1.2 is under way on main and is not released. Its base carries a pool of 968 spare cells, placed
+from global placement on, and its change order is a metal-only revision that wires 146 of them and keeps
+every base-layer mask ([doc/plan.rst](doc/plan.rst), Spare cells; [doc/eco.rst](doc/eco.rst)). What has run
+is listed under [Release 1.2 so far](#release-12-so-far).
+
 ## Releases
 
 A release is named by its commit, because a clone of main carries no tags.
@@ -23,6 +28,7 @@ A release is named by its commit, because a clone of main carries no tags.
 |---|---|---|---|---|---|---|
 | 1.0 | 22da0bb | SIGNOFF OPEN on listed misses (die area, and the change order's `equiv`) | SIGNOFF FAIL | 156.4 mW | no | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | e89c0ab | SIGNOFF OPEN on the die area only (listed) | SIGNOFF FAIL | 83.2 mW | no | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.2 | not released | not run on a rebuild (working build: base SIGNOFF OPEN, change order SIGNOFF FAIL on `record`) | not run | 83.3 mW on the working build | no | [runs/base_1_2.rst](runs/base_1_2.rst) |
 
 ## Release 1.1 against the targets
 
@@ -66,7 +72,52 @@ Our own checks of SRAM count, layers, SLVT share, four-state reset and pin acces
 The memories have typical-only timing views and placeholder power, so the timing through them, the power
 and the IR drop are estimates.
 
+## Release 1.2 so far
+
+![Layout of the 1.2 working base, spare cells in orange](runs/colusa_bpd_1_2.png)
+
+The 1.2 working build (flow of commit 1fc6218) is not a release: it was built once in a working folder, not
+rebuilt from a clean checkout, and the revision's six DRC draws were not made.
+
+| target | specification | 1.2 base | metal-only revision | run |
+|---|---|---|---|---|
+| whole `signoff run` | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed, open only on the listed die area | **SIGNOFF FAIL** on `record` alone, whose recorded figures are release 1.1's (setup moved from +10.3 to +38.6 ps); 26 passed, open on the listed `equiv` and die area | [runs/base_1_2.rst](runs/base_1_2.rst) |
+| setup at SS | 1.0 GHz | +37.3 ps, both modes | +38.6 ps, no swap; the worst path is the base's | `signoff run` slack |
+| hold at FF | 6 ps goal | **+7.64 ps, met** (`ring_in_data[24]`) | **+7.60 ps, met** | `signoff run` slack, goals |
+| hold at SS and TT | no violation | +11.6 ps, +11.9 ps | +9.19 ps, +11.8 ps | `signoff run` slack |
+| power on the workload, TT | at most 120 mW | 83.30 mW | 83.31 mW | `signoff run` power |
+| clock slew at TT | at most 60 ps | 45.9 ps | 46.3 ps | `signoff run` clocks |
+| static IR drop | at most 2% | 0.51% | 0.51% | `signoff run` ir |
+| SLVT share | at most 32% | 7.8% | not measured | `make checks` |
+| equivalence | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 5 of 6: 32 next states of `u_repair.solution`, logic the revision does not touch, undecided (listed); the miter proof passes; `rtl` 7 of 7 | `signoff run` equiv, rtl |
+| scan | 16 chains by clock leaf | 16 chains, 13,737 flops shift on the final netlist | 16 chains, 13,737 flops shift on the final netlist | `make check-scan`, `make eco-scan` |
+| spare pool | twice what the change takes, clocks never gated, pairs kept | 968 cells, 822 free gates and flops, no fault | 146 used: 143 gates, 3 flops | `make spare-pool`, `make eco-count` |
+| change | metal only | does not apply | 0 cells added, moved, removed or resized, fill included; `frozen` 7 of 7 with `base_layers` and no exception; masks M2 to M7 and V1 to V6 | `signoff run` frozen, `make eco-count` |
+| DRC draws | six `--seed` draws on each final GDS | 247 of 432 windows judged over the default draw and six seeds, no judged marker; 185 not judged | not run | `make drc-draws` |
+
+The change order is a metal-only revision of that base: `make eco` wired 146 spares (143 gates and 3 flops),
+rewired 602 pins on 307 nets, and the router converged to 0 markers in one run. `eco/count_changes.py`
+counts 0 instances added, moved, removed or resized, fill included, the two GDS files differ only on M2 to M7
+and the vias V1 to V6, and sign-off's `frozen` check passes with `base_layers` and no exception
+([doc/eco.rst](doc/eco.rst)).
+
+The pool costs the base 1,057 cells (+1.6%), 104 um2 of cell area (+1.0%) and 0.14 mW, and setup and hold stay
+within a few picoseconds of release 1.1's ([runs/base_1_2.rst](runs/base_1_2.rst)). Before the base was built,
+a trial of the edit on release 1.1's routed base with no threshold-voltage swap kept +197.6 ps of setup at the
+changed pins, where release 1.1's all-layer patch had lost 198 ps and needed swaps
+([runs/spare_trial.rst](runs/spare_trial.rst)).
+
 ## What is open
+
+- Release 1.2 has not been rebuilt from a clean checkout, so it has no release verdicts and is not
+  released; the figures above are the working build's ([runs/base_1_2.rst](runs/base_1_2.rst)).
+- The metal-only revision's whole run fails `record` alone: `runs/signoff.csv` holds release 1.1's figures,
+  and its setup moved from +10.3 to +38.6 ps. The release rebuild renews the record with `--record`.
+- The metal-only revision's `equiv` leaves the 32 next states of `u_repair.solution` undecided, logic that
+  the revision does not touch, as release 1.0's did; the miter proof `make eco-prove` stands in
+  ([signoff/pending](signoff/pending), [runs/spare_trial.rst](runs/spare_trial.rst)).
+- The six DRC `--seed` draws ran on the 1.2 base's GDS of the working build (247 of 432 windows judged, 185 not) and not on the revision's ([runs/base_1_2.rst](runs/base_1_2.rst)).
+- The all-layer fallback (`make eco-all`) has been tried only at global routing, not built.
 
 - The die area (both revisions) and the starting utilization miss their targets because the upright
   check-list RAM sets the core height. Turned, it has no legal access to 35 of its signal pins
@@ -127,9 +178,10 @@ a8b75f2, and from there an RTL change needs a reason from a report, a review or 
 ## Change-order revision
 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision. Its RTL,
-model, bench and specification are `eco/change_order.patch`, and `make eco` applies it as an ECO script on
-the final base database ([doc/eco.rst](doc/eco.rst)). Its figures stand beside the base's above, and release
-1.0's are in [doc/eco.rst](doc/eco.rst) and [runs/release_1_0.rst](runs/release_1_0.rst).
+model, bench and specification are `eco/change_order.patch`. From release 1.2 on, `make eco` wires it from the
+base's spare cells as a metal-only revision of the final base database; releases 1.0 and 1.1 added new cells
+([doc/eco.rst](doc/eco.rst)). Release 1.1's figures stand beside the base's above, and release 1.0's are in
+[doc/eco.rst](doc/eco.rst) and [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Layout of the repository
 
@@ -176,6 +228,10 @@ make ci
 | `make power-breakdown` | the whole sign-off run's power by kind of cell, unit and register group (`scripts/power_breakdown.py`) |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make eco-tree` | a copy of the tracked files with `eco/change_order.patch` applied, in `build/eco/tree` |
-| `make eco` | the change-order revision: synthesis of the tree, the ECO on the base database, setup swaps, finish and GDS |
-| `make eco-count`, `make eco-scan` | the ECO's disturbance count and scan shift |
+| `make eco` | the change-order revision: synthesis of the tree, the metal-only edit of the base database from its spares (`eco/metal_change.tcl`), report and GDS |
+| `make eco-trial` | the metal-only edit on the base's globally routed database, with the timing of every changed pin and no router |
+| `make eco-count`, `make eco-scan`, `make eco-prove` | the revision's change count (nothing added, moved, removed or resized), scan shift, and the miter proof that stands in for `equiv` |
+| `make eco-all`, `make signoff-eco-all` | the fallback: the same edit with new cells in the spares' places, an all-layer ECO, and its sign-off run |
+| `make spare-pool` | every spare cell with its kind, place, clock leaf and chain; fails on a spare flop below a clock gate, a split pair or lost padding |
+| `make drc-draws` | six `--seed` draws of `drc` on each revision's final GDS and the count of windows judged |
 | `make hold` | the hold stage on the routed base (threshold-voltage swaps) |
