@@ -197,7 +197,7 @@ base's spare cells as a metal-only revision of the final base database; releases
 | `signoff/` | sign-off configuration, locked limits, pending misses |
 | `scripts/` | our own checks and reports, the stage runner and the layout picture |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`), change order (`eco.rst`) |
-| `eco/` | the change order as a patch of RTL, model, bench, cases and specification |
+| `eco/` | the change order as a patch of RTL, model, bench, cases and specification, the metal-only edit, its change count and the miter proof |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
