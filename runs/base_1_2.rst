@@ -138,8 +138,9 @@ What was not run
   bars (``make release-check``) were not run.
 - DRC: the six ``--seed`` draws ran on the base's final GDS (``make drc-draws-base``): with the whole run's
   default draw they judged 247 of the die's 432 windows with no judged marker (87, then 57, 41, 23, 25, 10 and
-  4 new windows a draw), and the other 185 were not judged. No draw ran on the revision's GDS beyond its
-  whole run's default 87 windows.
+  4 new windows a draw), and the other 185 were not judged. On the revision's final GDS the
+  same six draws (``make drc-draws-eco``) and its whole run's default draw judged 246 windows with no judged
+  marker (87, 57, 41, 23, 25, 10, 3 new windows a draw), and the other 186 were not judged.
 - The all-layer fallback was not built; it was tried only at global routing (``spare_trial.rst``).
 - The hand-off views (``make handoff``) were not made for 1.2.
 - The base's sign-off run shared the machine with the revision's router, and the revision's with the base's
