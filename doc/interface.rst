@@ -319,7 +319,8 @@ unsatisfied checks through the shared checks, satisfied ones included:
 
 Unknown ``x_i`` stands for the i-th selected variable, so the unknowns are numbered in selection order.
 Every check that holds at least one selected variable gives one equation, the XOR of ``x_i`` over its
-selected variables equal to ``unsat_c``. If some unsatisfied check holds no selected variable, or the
+selected variables equal to ``unsat_c``, each counted once for every entry of c in its list, so that a
+variable whose list names c twice drops out of c's equation. If some unsatisfied check holds no selected variable, or the
 system is inconsistent, ``repair_failed`` is set and nothing changes. Otherwise the system is solved with
 pivot columns taken in order 0 to k-1 and every free unknown at 0, and ``flipped`` is set on every
 selected variable whose ``x_i`` is 1.

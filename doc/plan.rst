@@ -337,7 +337,9 @@ variables are kept in a 32-entry list in the order they were selected, and that 
 unknowns of the system.
 
 Every check that holds a selected variable gives one row of 32 coefficient bits, with its unsatisfied flag
-as the right-hand side, so there are at most 128 rows. The row build counts the rows whose right-hand side
+as the right-hand side, so there are at most 128 rows. A variable's coefficient in a row is the parity of
+the entries of that check in its list, written at the first of them; a later entry of the same check is
+skipped. The row build counts the rows whose right-hand side
 is 1. When that count is below the number of unsatisfied checks, some unsatisfied check holds no selected
 variable, and repair fails without eliminating. Elimination streams the rows once per pivot column, one
 row a cycle, and back substitution sets the free variables to 0. A consistent system sets ``flipped`` on

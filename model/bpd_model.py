@@ -432,7 +432,9 @@ class Decoder:
                 if c not in row_of:
                     row_of[c] = len(rows)
                     rows.append([c, 0])
-                rows[row_of[c]][1] |= 1 << i
+                # an entry that names c again toggles the coefficient: the parity sweep counts v once
+                # per entry, so a variable whose list names c twice drops out of c's equation
+                rows[row_of[c]][1] ^= 1 << i
         uncovered = [c for c in range(self.m) if unsat[c] and c not in row_of]
         equations = [(mask, unsat[c] if c < self.m else 0) for c, mask in rows]
         solution, rank = solve_gf2(equations, len(chosen))

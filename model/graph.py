@@ -420,6 +420,14 @@ def repeat_gadget():
     return Graph(2, [[0, 1]], "repeat"), {"errors": [0], "erased": [0], "repeat": 0}
 
 
+def doubled_gadget():
+    """Check A = {x, y} and check B = {y, z}, with x's check list loaded as A, A. All three erased, an error
+    on y and z: nothing peels, A alone is unsatisfied, and repair selects x and y in the first pass and z
+    in the second. x's two entries of A cancel in A's equation, so x is free, and the answer flips y and
+    z. A coefficient set once per entry instead of toggled would make x the pivot of A and flip x alone."""
+    return Graph(3, [[0, 1], [1, 2]], "doubled"), {"errors": [1, 2], "erased": [0, 1, 2], "repeat": 0}
+
+
 def starve_gadget(chain=32):
     """Unsatisfied checks A = {x0, b} and B = {b, y}, a chain k_i = {x_i, x_i+1} through satisfied checks
     and a closing check {x31, z}. Every variable is erased and every check has two erased neighbours, so

@@ -11,7 +11,7 @@ from bpd_model import (
 )
 from compiler import compile_graph
 from graph import (
-    conflict_gadget, grid_graph, loop_gadget, pair_gadget, r1_graph, random_graph, repeat_gadget,
+    conflict_gadget, doubled_gadget, grid_graph, loop_gadget, pair_gadget, r1_graph, random_graph, repeat_gadget,
     ring_gadget, stale_flag_gadget, starve_gadget, union, workload_graph,
 )
 from verify import verify
@@ -106,13 +106,6 @@ class Case:
         for name, text in self.files().items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)
-
-    def keep_repeats_out_of_repair(self):
-        """Repair also reads the check lists, and its rows for a repeated entry are not under test here."""
-        for number, window in enumerate(self.block.windows):
-            chosen = set(window["trace"].get("repair_selected", []))
-            if chosen & set(self.repeats):
-                raise SystemExit("%s: window %d selects a variable with a repeated check" % (self.name, number))
 
     def expect(self, what, test):
         if not any(test(window["status"], window["trace"]) for window in self.block.windows):
@@ -229,7 +222,7 @@ def case_saturate():
 def repair_parts():
     base = grid_graph(5, 8, 4, 501)
     parts = [base, stale_flag_gadget(), loop_gadget(), conflict_gadget(), pair_gadget(), ring_gadget(),
-             starve_gadget()]
+             starve_gadget(), doubled_gadget()]
     graphs = [base] + [gadget for gadget, _ in parts[1:]]
     infos = [None] + [info for _, info in parts[1:]]
     graph, offsets = union(graphs, "repair")
@@ -241,7 +234,8 @@ def repair_parts():
 def case_repair():
     graph, offsets, infos, pins = repair_parts()
     schedule = compile_graph(graph, pins=pins, seed=502)
-    case = Case("repair", schedule, {"max_iter": 1, "prior": 64, "threshold": 32})
+    doubled = offsets[7][1] + infos[7]["repeat"]
+    case = Case("repair", schedule, {"max_iter": 1, "prior": 64, "threshold": 32}, repeats=[doubled])
     rng = random.Random(503)
 
     def gadget(index):
@@ -268,6 +262,14 @@ def case_repair():
     # stale flags, erasure loop, no solution, rank one, more than 32 candidates
     for index in (1, 2, 3, 4, 5):
         case.window(*gadget(index))
+
+    # a selected variable whose list names a check twice drops out of that check's equation
+    errors, erased = gadget(7)
+    status, trace = case.preview(errors, erased)
+    flipped = [v for v in erased if trace["state"][v]["flipped"]]
+    if status["repair_failed"] or status["selected"] != 3 or status["rows"] != 2 or flipped != errors:
+        raise SystemExit("repair: the doubled window does not flip the two variables that are in error")
+    case.window(errors, erased)
     case.window(*merge(1, 2))
     case.window(*merge(2, 5))
 
@@ -407,7 +409,6 @@ def main():
     for build in CASES:
         case = build()
         case.run()
-        case.keep_repeats_out_of_repair()
         for what, test in EXPECT.get(case.name, []):
             case.expect(what, test)
         case.write()

@@ -300,12 +300,14 @@ module bpd_config (
     end
   end
 
+  // A request is cleared only in the cycle that hands its result over, so a core reset in the serve's
+  // last cycle leaves it pending and it is served again after the reset.
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
       readback_pending <= 1'b0;
     end else if (readback_request) begin
       readback_pending <= 1'b1;
-    end else if (serve_state == ServeDone && serve_tag == readback_tag) begin
+    end else if (serve_state == ServeDone && serve_tag == readback_tag && !rst) begin
       readback_pending <= 1'b0;
     end
   end

@@ -152,6 +152,23 @@ module bpd_repair (
   assign list_last   = 2'(list_degree - 3'd1);
   assign list_check  = rep_cl_rd_data[9*list_step +: 9];
 
+  // A list may name one check twice. The coefficient of a variable in a check's row is the parity of
+  // the entries that name the check, written at its first entry; a later entry of the same check is
+  // skipped.
+  logic list_repeat;
+  logic list_parity;
+
+  always_comb begin
+    list_repeat = 1'b0;
+    list_parity = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      if (2'(t) <= list_last && rep_cl_rd_data[9*t +: 9] == list_check) begin
+        list_parity = !list_parity;
+        if (2'(t) < list_step) list_repeat = 1'b1;
+      end
+    end
+  end
+
   // Counters and indices
   logic [6:0]  word;
   logic [5:0]  selected;
@@ -164,6 +181,7 @@ module bpd_repair (
   logic [4:0]  align_count;
   logic [8:0]  check;
   logic [6:0]  map_entry;
+  logic        coefficient;
   logic [4:0]  column;
   logic [6:0]  elim_row;
   logic        inconsistent;
@@ -517,9 +535,10 @@ module bpd_repair (
         end
 
         ROW_LOOKUP: begin
-          check <= list_check;
-          if (list_empty) state <= ROW_NEXT;
-          else            state <= ROW_WAIT;
+          check       <= list_check;
+          coefficient <= list_parity;
+          if (list_empty || list_repeat) state <= ROW_NEXT;
+          else                           state <= ROW_WAIT;
         end
 
         ROW_WAIT: begin
@@ -718,7 +737,7 @@ module bpd_repair (
       end
 
       ROW_LOOKUP: begin
-        if (!list_empty) begin
+        if (!list_empty && !list_repeat) begin
           rep_cnt_rd_en   = 1'b1;
           rep_cnt_rd_addr = list_check[8:2];
           chk_rd_en       = 1'b1;
@@ -731,11 +750,11 @@ module bpd_repair (
         if (map_entry == MAP_EMPTY) begin
           rep_cnt_wr_addr = rows[6:0];
           rep_cnt_wr_mask = {2'b00, 1'b1, 28'd0, {33{1'b1}}};
-          rep_cnt_wr_data = {31'd0, check_unsat, 32'd1 << index};
+          rep_cnt_wr_data = {31'd0, check_unsat, 32'(coefficient) << index};
         end else begin
           rep_cnt_wr_addr = map_entry;
           rep_cnt_wr_mask = 64'd1 << index;
-          rep_cnt_wr_data = {64{1'b1}};
+          rep_cnt_wr_data = {64{coefficient}};
         end
       end
 
