@@ -377,7 +377,9 @@ right after its header.
 Register map
 ------------
 
-Ring-side registers are read and written in the ring domain, and a read is answered in the same packet.
+Ring-side registers are read and written in the ring domain, and a read is answered in the same packet. It
+returns the register as it stands at the ``ring_clk`` edge that sends the data frame on, one edge after the
+edge that samples the data frame.
 
 ======= ============ ============ ===========================================================================
 address name         access       bits (reset value 0 unless given)
@@ -430,8 +432,8 @@ the host's values of those bits have no effect. The graph entries (the last four
 Core registers are sampled at the start of each window, which is the cycle in which its first beat is
 taken. The sampled values are clamped: CFG_CHECKS into 1 to 512, CFG_VARS into 1 to 2,048 and
 CFG_MAX_ITER to at most 12. For example, CFG_CHECKS written 0 decodes windows with m = 1, and
-CFG_MAX_ITER written 15 runs at most 12 iterations. The registers keep the value written, and read-back
-returns it.
+CFG_MAX_ITER written 15 runs at most 12 iterations. The registers keep the bits of their fields as written,
+unclamped, and read-back returns those bits zero-extended.
 
 Status fields
 -------------
@@ -554,7 +556,8 @@ publishes a snapshot only after the ring side has returned the hand-over of the 
 window does not end before it has published, so the ring side copies every snapshot. A read of one STAT
 register returns a value of one snapshot. Three reads can straddle a copy, so a host that needs a
 consistent set reads STAT0 again and compares the window count. SCHED_ERROR is set by every copied
-snapshot whose STAT0 has sched_error. A window abandoned by a core reset publishes nothing.
+snapshot whose STAT0 has sched_error. A window abandoned by a core reset publishes nothing. ``ring_clk``
+must run while windows are decoded.
 
 
 Where requests meet
@@ -747,7 +750,8 @@ Limitations
 - Check lists that disagree with the schedule, and check lists with a degree above 4 or a check at or
   above m, are not checked and are outside this specification.
 - A header that is not followed by a data frame in the next cycle is passed on with its hop decremented
-  and its accept bit decided as usual, but nothing is written, pushed or counted.
+  and its accept bit decided as usual (a CTRL write without its data frame counts as one that does not
+  raise LOAD), but nothing is written, pushed or counted.
 - ITER_CYCLES has 10 bits, but ``T_iter`` can reach 64 x 16 + 16 + 12 = 1,052 cycles. Every ``T_iter``
   above 1,023 reads as 1,023. A schedule that meets the 640-cycle figure is not affected.
 - Some legal full graphs cannot be scheduled within the required 640 cycles per iteration on this
@@ -755,7 +759,7 @@ Limitations
   ``r9_unbalanced_graph`` and ``crowded_bank_over_640``). This is a limitation against the requirement.
   The compiler reports ``T_iter`` for every graph, so such a graph is known before it is loaded.
 - The selection of repair is slow in the worst case. A pass takes 4 cycles per bank word of 32
-  variables, d + 3 cycles for every low-confidence variable that it examines and does not select, and
+  variables, d + 3 cycles (2 at degree 0) for every low-confidence variable that it examines and does not select, and
   2d + 3 cycles for one that it selects (d is the variable's degree). A pass that adds a variable is
   followed by 8 cycles that merge its new marks. With at most 32 passes over 2,048 low-confidence
   variables of degree 4, selection takes at most about 467,000 cycles. A contrived chain of 32 variables,

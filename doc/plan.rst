@@ -289,7 +289,7 @@ Peeling
 Peeling starts by loading every counter slot with its check's syndrome bit, one counter word of four
 checks a cycle from the lanes' syndrome registers, which takes 128 cycles. The counter build then reads
 the bank words in order and, for every erased variable in a word, its check list. It takes 4 cycles per
-bank word and 1 + degree cycles per erased variable, one counter update a cycle.
+bank word and 1 + degree cycles per erased variable (2 at degree 0), one counter update a cycle.
 
 The queue of degree-one checks is a 512-bit pending map, served lowest index first by a two-level
 priority encoder (16 groups of 32). For each popped check c the engine reads c's counter slot and skips
