@@ -23,8 +23,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Detailed routing runs alone on the machine, on a thread count of its own; like NUM_CORES it is part
 # of its stage's key, since the router's result depends on it.
+# The flow's steps are called with -j1, because its make has no order between the steps of one stage and
+# would start them side by side under an outer make -j.
 ROUTE_CORES ?= 14
-ORFS_CALL = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_CALL = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(1) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS := $(call ORFS_CALL,$(NUM_CORES))
@@ -168,7 +170,7 @@ ECO_SYNTH_INPUTS := constraints/colusa_bpd_func.sdc flow/colusa_bpd_flow.sdc flo
 eco-synth: eco-tree
 	@mkdir -p $(STAMP_DIR)
 	@$(STAGE) eco-synth $(ECO_SYNTH)/1_synth.odb $(ECO_TREE)/rtl/*.sv $(addprefix $(ECO_TREE)/,$(ECO_SYNTH_INPUTS)) -- \
-	  env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_TREE)/flow/config.mk \
+	  env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_TREE)/flow/config.mk \
 	  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
