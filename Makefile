@@ -235,8 +235,8 @@ eco-all: eco-all-edit eco-synth
 signoff-eco-all: eco-all eco-tree
 	(cd $(ECO_TREE) && signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/colusa_bpd_eco_all.toml)
 
-# Stand-in for sign-off's equiv on the revision while it leaves the next states of u_repair.solution undecided
-# (signoff/pending): a combinational miter of the revision's final netlist and its synthesized netlist,
+# A second proof of the revision beside sign-off's equiv, which has left the next states of u_repair.solution
+# undecided on some netlists: a combinational miter of the revision's final netlist and its synthesized netlist,
 # registers cut and matched by name, proved by ABC (eco/prove_eco.tcl). The spare flops that the revision uses
 # take the names of the registers that they implement.
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
@@ -248,7 +248,7 @@ eco-prove: eco
 	  yosys -c eco/prove_eco.tcl
 
 # A metal-only change (nothing added, moved, removed or resized), a shift through the revision's chains, and
-# the miter proof that stands in for equiv. Every check runs, and the target fails if any of them failed.
+# the miter proof beside equiv. Every check runs, and the target fails if any of them failed.
 eco-checks: eco
 	@status=0; \
 	for check in eco-count eco-scan eco-prove; do \

@@ -67,73 +67,74 @@ own enable, the scan chain and the banks' init data by the registers behind thei
 the peeling engine sees only ``win_prior`` bits and registers of ``u_peel``. The edit's trial on release
 1.1's base is ``runs/spare_trial.rst``.
 
-The revision on the 1.2 working base
-------------------------------------
+The revision in release 1.2
+---------------------------
 
-The figures are from the 1.2 working build (flow of commit 1fc6218, ``runs/base_1_2.rst``), which is not
-a release. The script took 146 spares, forced the peeling engine's prior at 29 pins, cleared the nets of the
-cells within 1 um of the used spares except 136 pins on memory and port nets, and routed 1,820 nets again. The
-router needed one attempt, met no pin without an access point, and converged to 0 markers in six iterations
-(3,378, 155, 92, 4, 4, 0) in about 80 minutes on 14 threads, beside the base's sign-off run.
+The figures are from release 1.2's rebuild of commit 99753dc (``runs/release_1_2.rst``). The script took
+146 spares, forced the peeling engine's prior at 29 pins, cleared the nets of the 3,460 cells within 1 um of
+the used spares except 109 pins on memory and port nets, and routed 1,850 nets again. The router needed one
+attempt, met no pin without an access point, and converged to 0 markers in seven iterations (3,105, 205,
+148, 2, 1, 1, 0) in 1 h 37 min on 14 threads, beside the base's sign-off run. The working build before it
+(flow of commit 1fc6218, ``runs/base_1_2.rst``) gave the same counts of spares and pins.
 
 .. code-block:: text
 
-   rewired  602 pins on 307 nets
+   ECO: 146 spares used (3 SDFHx1_ASAP7_75t_L, 10 NOR2x1_ASAP7_75t_SL, 73 AO21x1_ASAP7_75t_SL, 5 INVx2_ASAP7_75t_SL, 27 AND2x2_ASAP7_75t_SL, ...)
+   ECO: 1850 nets routed again
    CHECK PASS eco_count 0 (0 added, 0 moved, 0 removed, 0 resized; fill 0 added, 0 moved, 0 removed; 146 spares used, 602 pins on 307 nets rewired)
-   ECO proof: 28544 outputs and 14064 inputs compared, 135 points in one netlist only
-   RESULT eco_equivalence: PASS, the netlists are equivalent
 
 ``eco/count_changes.py --metal`` fails on any instance added, moved, removed or resized, fill included, and
 was seen to fail on a copy of the base with 401 cells moved (``make eco-count-selftest``).
 
-The two GDS files differ in no cell reference but vias: 19,702 via references only in the base's and
-21,638 only in the revision's (``VIA_VIA12`` to ``VIA_VIA67``), and top-level shapes on layers 20/0 to
+The two GDS files differ in no cell reference but vias: 19,283 via references only in the base's and
+21,246 only in the revision's (``VIA_VIA12`` to ``VIA_VIA67``), and top-level shapes on layers 20/0 to
 70/0, M2 to M7, only. So the revision changes the masks of M2 to M7 and of the vias V1 to V6, and keeps
 every base-layer mask and M1 (``scripts/gds_diff.py`` on the two final GDS files):
 
 .. code-block:: text
 
-   cell references: 19702 only in the first, 21638 only in the second
-     only in the first, by cell or layer: VIA_VIA12 2480, VIA_VIA23 12362, VIA_VIA34 3644, VIA_VIA45 930, VIA_VIA56 263, VIA_VIA67 23
-     only in the second, by cell or layer: VIA_VIA12 2630, VIA_VIA23 13008, VIA_VIA34 4497, VIA_VIA45 1189, VIA_VIA56 286, VIA_VIA67 28
-   top-level shapes: 25702 only in the first, 27636 only in the second
-     only in the first, by cell or layer: 20/0 10437, 30/0 11077, 40/0 3136, 50/0 846, 60/0 191, 70/0 15
-     only in the second, by cell or layer: 20/0 10803, 30/0 11890, 40/0 3730, 50/0 989, 60/0 206, 70/0 18
+   cell references: 19283 only in the first, 21246 only in the second
+     only in the first, by cell or layer: VIA_VIA12 2583, VIA_VIA23 11799, VIA_VIA34 3605, VIA_VIA45 947, VIA_VIA56 288, VIA_VIA67 61
+     only in the second, by cell or layer: VIA_VIA12 2728, VIA_VIA23 12531, VIA_VIA34 4424, VIA_VIA45 1138, VIA_VIA56 365, VIA_VIA67 60
+   top-level shapes: 24739 only in the first, 26648 only in the second
+     only in the first, by cell or layer: 20/0 9909, 30/0 10554, 40/0 3109, 50/0 885, 60/0 246, 70/0 36
+     only in the second, by cell or layer: 20/0 10301, 30/0 11412, 40/0 3611, 50/0 1025, 60/0 263, 70/0 36
 
-
-The revision's whole ``signoff run`` (``make signoff-eco`` on 8 threads, from the patched tree) passes 26
-checks, among them ``frozen`` with 7 of 7 items (``base_layers`` among them, no exception: 0 cells added,
-removed, resized or moved, 3,257 nets routed again), ``crossings`` (the spare synchronizer under its entry),
-``rtl``, ``routing``, ``drc``, ``lvs`` and the timing, and ends SIGNOFF FAIL on ``record`` alone: the recorded
-figures in ``runs/signoff.csv`` are release 1.1's, and the revision's setup moved from +10.3 ps to +38.6 ps.
-``equiv`` is open on its listed row and ``goals`` on the listed die area. Our own checks pass: the change count
-above, the scan shift through all 16 chains of the final netlist, and the miter proof.
+The revision's whole ``signoff run`` (``make signoff-eco`` on 10 threads, from the patched tree) passes 26
+checks, among them ``frozen`` with 7 of 7 items (``base_layers`` among them, no exception), ``equiv`` with 6 of
+6, ``crossings`` (the spare synchronizer under its entry), ``rtl``, ``routing``, ``drc``, ``lvs`` and the
+timing. It ends SIGNOFF FAIL on ``clocks``: one clock pin of the base's tree, ``u_array.g_bank[6].u_bank.rd_slot_q[1]``,
+sees 75.3 ps of slew at TT (74.9 ps in the base), over the 60 ps limit, which the edit did not cause and
+cannot mend (``signoff/pending``). ``goals`` is open on the listed die area. Our own checks pass: the change
+count above, the scan shift through all 16 chains of the final netlist, and the miter proof
+(``make eco-prove``), which is kept as a second, independent proof.
 
 .. code-block:: text
 
-   OPEN  equiv        5 of 6 items passed, 1015 s
-   FAIL  record       17 of 18 items passed, 0 s
-           fail setup_slack_ns: 0.038596, recorded as 0.010339 (within 0.02)
-   SIGNOFF FAIL colusa_bpd_eco (not signed off): 26 passed; failed: record; open: equiv, goals; not applicable: lock, antenna, rebuilt, levels, faults
-   CHECK PASS scan_shift 16 chains, 13737 flops, longest 872, 1760 shift cycles
+   PASS  frozen       7 of 7 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 918 s
+   FAIL  clocks       14 of 16 items passed, 567 s
+           fail slew/func/TT: 75.274 ps (at most 60), u_array.g_bank[6].u_bank.rd_slot_q[1]$_DFF_P_/CLK; 1 of 13738 pins over
+   SIGNOFF FAIL colusa_bpd_eco (not signed off): 26 passed; failed: clocks; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+   CHECK PASS scan_shift 16 chains, 13738 flops, longest 872, 1760 shift cycles
+   ECO proof: 28546 outputs and 14065 inputs compared, 135 points in one netlist only
    RESULT eco_equivalence: PASS, the netlists are equivalent
 
 ============================ ============================= =============================
-figure                       release 1.1, all-layer        1.2, metal-only
+figure                       release 1.1, all-layer        release 1.2, metal-only
 ============================ ============================= =============================
 cells added                  297 (294 gates, 3 flops)      0 (146 spares wired)
 cells removed                6                             0
 cells resized                21 (setup swaps)              0
 fill added and removed       1,018 and 853                 0 and 0
-nets routed again            4,683                         1,820 (307 rewired)
-router                       one run, 0 markers, 62 min    one run, 0 markers, about 80 min
-setup at SS, as routed       -187.5 ps                     +38.6 ps (the base's path)
-setup at SS, signed          +10.3 ps after 30 swaps       +38.6 ps, no swap
-hold at FF                   +7.51 ps                      +7.60 ps
-power on the workload        83.19 mW                      83.31 mW
+nets routed again            4,683                         1,850
+router                       one run, 0 markers, 62 min    one run, 0 markers, 97 min
+setup at SS, signed          +10.3 ps after 30 swaps       +33.8 ps, no swap
+hold at FF                   +7.51 ps                      +7.33 ps
+power on the workload        83.19 mW                      83.38 mW
 masks changed                every mask                    M2 to M7 and V1 to V6
-``frozen``                   7 of 7, with ``except``       7 of 7, with ``base_layers``, no ``except``
-``equiv``                    6 of 6                        5 of 6, miter proof passes
+``frozen``                   7 of 7, with ``except``       7 of 7, ``base_layers``, no ``except``
+``equiv``                    6 of 6                        6 of 6
 ============================ ============================= =============================
 
 Release 1.1's all-layer change order

@@ -218,12 +218,11 @@ logic, clock gates, hold and delay cells    2.8                 2.6
 total                                       156.4               83.2
 =========================================== =================== =====================
 
-Release 1.1 (commit e89c0ab, rebuilt from a clean checkout, ``runs/release_1_1.rst``) draws 83.2 mW on this
-workload in both revisions (base 83.16 mW, change order 83.19 mW), under the 120 mW goal, so the controller's
-budget for four decoders is 333 mW on this workload, against 626 mW for release 1.0 (commit 22da0bb). The
-split above is from release 1.1's working build, run H (``runs/power_breakdown_1_1.rst``), whose final
-database the release rebuilt byte for byte. Neither release is signed off: both end SIGNOFF OPEN on the
-die-area goal alone.
+Release 1.2 (commit 99753dc, rebuilt from a clean checkout, ``runs/release_1_2.rst``) draws 83.4 mW on this
+workload in both revisions (base 83.37 mW, change order 83.38 mW), under the 120 mW goal, so the controller's
+budget for four decoders is 334 mW on this workload, against 626 mW for release 1.0 (commit 22da0bb). The
+split above is from release 1.1's working build, run H (``runs/power_breakdown_1_1.rst``); release 1.2 adds
+the spare pool and its leakage, and was not split again. Neither release is signed off.
 
 The static drop limit of 2% per rail covers the whole path from the controller's supply down to the
 cells, and the drops of the two levels add. The block's own drop is measured at that power with ideal
@@ -269,23 +268,28 @@ rest of the pool in the same way (``doc/plan.rst``, Spare cells).
 Open items and what the passes rest on
 ======================================
 
-Three misses stand in ``signoff/pending``, all from the upright check-list RAM (see `Outline`_). The
-change-order revision's power and equivalence rows of release 1.0 left the list with the change order on
-the 1.1 base, which draws 83.19 mW and whose netlist ``equiv`` proves whole (``doc/eco.rst``).
+The misses in ``signoff/pending`` come from two causes. The die area of both revisions and the starting
+utilization come from the upright check-list RAM (see `Outline`_). In release 1.2 one clock pin of the base's
+tree sees more slew at TT than the limit, in both revisions, because the clock tree builder put that flop on
+a leaf 30.6 um away.
 
-===================================== =============================================================
-key                                   miss
-===================================== =============================================================
-``colusa_bpd:goals:die_area_um2``     die of 41,024 um2 against the goal of 36,900 um2
-``utilization``                       starting utilization under the specification's 50% (figure
-                                      below)
-``colusa_bpd_eco:goals:die_area_um2`` the same die in the change-order revision
-===================================== =============================================================
+============================================ ==================================================================
+key                                          miss
+============================================ ==================================================================
+``colusa_bpd:goals:die_area_um2``            die of 41,024 um2 against the goal of 36,900 um2
+``utilization``                              starting utilization of 45.1% under the specification's 50%
+``colusa_bpd_eco:goals:die_area_um2``        the same die in the change-order revision
+``colusa_bpd:clocks:slew/func/TT``           74.9 ps of clock slew at TT at one of 13,738 clock pins (60 ps limit)
+``colusa_bpd:clocks:slew/shift/TT``          the same pin in the shift mode
+``colusa_bpd_eco:clocks:slew/func/TT``       75.3 ps at the same pin in the change-order revision
+``colusa_bpd_eco:clocks:slew/shift/TT``      the same in the shift mode
+============================================ ==================================================================
 
-Neither revision is signed off. Releases are named by commit: release 1.0 is commit 22da0bb and release
-1.1 is commit e89c0ab. In release 1.1 both revisions are open on the die area alone. Under the release bars
-both revisions of both releases fail on their open items (``runs/release_1_1.rst``,
-``runs/release_1_0.rst``).
+Neither revision is signed off. Releases are named by commit: release 1.0 is commit 22da0bb, release 1.1 is
+commit e89c0ab and release 1.2 is commit 99753dc. In release 1.2 both whole runs fail on the clock pin above,
+and the base's ``routing`` check was stopped for memory and passes when run again on its own
+(``runs/release_1_2.rst``). The release bars were run on releases 1.0 and 1.1, where both revisions fail on
+their open items (``runs/release_1_1.rst``, ``runs/release_1_0.rst``), and not on release 1.2.
 
 The sign-off passes rest on the following, as the sign-off command notes them:
 

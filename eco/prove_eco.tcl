@@ -1,7 +1,7 @@
 # Equivalence proof of the change order's netlist against the revision's synthesized netlist
 # Run from the project root: ECO_GOLD=SYNTH.v ECO_GATE=ECO.v ECO_LIBERTY="LIB..." [ECO_RENAME="GATE GOLD ..."]
 #   yosys -c eco/prove_eco.tcl
-# It stands in for sign-off's equiv check where that leaves next states undecided (signoff/pending). ECO_RENAME
+# It is a second proof beside sign-off's equiv, which has left next states undecided on some netlists. ECO_RENAME
 # pairs the spare flops that the metal-only revision uses with the registers of the revision's netlist that
 # they implement, since registers are matched by name.
 
