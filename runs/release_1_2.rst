@@ -78,7 +78,7 @@ the route stage's last three steps          18:26          fill, ``5_route.odb``
 ``make handoff-base``                       19:04 to 19:07 the base's hand-off views
 ``signoff run --only routing`` (base, 4     20:28 to 20:40 the routing check again, in a folder of its own
 threads)
-``make signoff-eco`` (10 threads,           20:28 to 21:05 the revision's whole ``signoff run``, the merge of
+``make signoff-eco`` (10 threads,           20:28 to 21:06 the revision's whole ``signoff run``, the merge of
 ``--record``) and ``make handoff-eco``                     its figures, our own ECO checks, its hand-off
                                                            views
 =========================================== ============== ================================================
@@ -204,7 +204,7 @@ the tree on and the change order made again on it. The miss is listed in ``signo
 Hand-off views
 --------------
 
-``make handoff-base`` (19:04 to 19:07) and ``make handoff-eco`` (after the revision's run) wrote both
+``make handoff-base`` (19:04 to 19:07) and ``make handoff-eco`` (21:04 to 21:06) wrote both
 revisions' views into ``build/flow/handoff/base`` and ``build/flow/handoff/eco``: GDS, routed database,
 netlist, SPEF, LEF, the slow and fast Liberty models (each written in a session with only its own corner
 loaded), the three SDC files and the pin order.
