@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/pin_
   flow/scan_swap.tcl flow/check_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS := flow/place.mk flow/place_post.tcl flow/spares.tcl flow/spare_padding.tcl flow/scan_stitch.tcl flow/scan_ports.tcl \
   flow/check_placement.tcl
-CTS_INPUTS := flow/cts.mk flow/spare_padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/memory_inputs.tcl
+CTS_INPUTS := flow/cts.mk flow/spare_padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_restitch.tcl flow/scan_ports.tcl flow/memory_inputs.tcl
 ROUTE_INPUTS := flow/route.mk flow/spare_padding.tcl flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 

@@ -12,6 +12,11 @@
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -apply_ndr none \
   -dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 50
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+# A sink more than this many um from its leaf buffer moves to a nearer leaf of the same depth, or gets a new
+# leaf buffer beside it (flow/clock_leaves.tcl): half the cluster diameter above. A leaf takes a moved sink only
+# while it has fewer sinks than the given number, two above the cluster size.
+export CLOCK_LEAF_REACH = 25
+export CLOCK_LEAF_MAX_SINKS = 22
 
 # Repair after the tree
 # The stock repair inside the clock tree step would time ports against ideal budgets. The hook sources the

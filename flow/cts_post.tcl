@@ -3,6 +3,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Sinks far from their leaf buffer move to a nearer leaf of the same depth (flow/clock_leaves.tcl)
+source [file join [file dirname [info script]] clock_leaves.tcl]
+mend_far_clock_sinks $block $::env(CLOCK_LEAF_REACH) $::env(CLOCK_LEAF_MAX_SINKS)
+lassign [farthest_clock_sink $block] distance name
+puts [format "Clock leaves: farthest sink after the move %.1f um from its leaf buffer (%s)" $distance $name]
+if {$distance > $::env(CLOCK_LEAF_REACH) + 2} {
+  utl::error FLW 995 "clock sink $name lies $distance um from its leaf buffer after the move"
+}
+
 # Leaf nets of a clock net's tree: nets that clock flops, reached through the tree's buffers and delay buffers but
 # not through clock gates
 proc clock_leaf_nets {net} {
