@@ -389,3 +389,15 @@ The first runs of the 1.2 base and of the edit found Q1 and Q2, both in the pool
 |     | grid check failed on them. LVS, which traces metal, passed.               |          | revision's edit started over from the new base.                          |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 
+The whole sign-off runs of release 1.2's rebuild found R1, in the clock tree stage.
+
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+| id  | failing case                                                              | severity | fix, or reason for none                                                  | covered by                       |
++=====+===========================================================================+==========+==========================================================================+==================================+
+| R1  | The tree builder hung u_array.g_bank[6].u_bank.rd_slot_q[1] on a leaf     | high     | flow/clock_leaves.tcl runs first after the tree is built: a sink more    | tests/checks/clock_leaves (make  |
+|     | whose BUFx12 and 19 other sinks stood together 30.6 um from it. Once      |          | than 25 um from its leaf buffer moves to the nearest leaf of the same    | checks-selftest); clocks in      |
+|     | routed, that clock pin saw 74.9 ps of slew at TT, over the 60 ps limit,   |          | tree and depth within reach, or gets a new leaf buffer beside it, and    | release 1.3's whole sign-off     |
+|     | in both revisions, and clocks failed both whole runs. Nothing in the flow |          | the stage stops if a sink is left more than 27 um away. On release 1.2's | runs (runs/release_1_3.rst)      |
+|     | bounded a sink's distance from its leaf buffer, so any rebuild could meet |          | placement it moved 83 sinks and added 24 leaf buffers; the base was      |                                  |
+|     | it again.                                                                 |          | built again from the tree on and the change order made again on it.      |                                  |
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+

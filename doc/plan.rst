@@ -593,14 +593,23 @@ The clock tree stage runs in this order:
    and 934 dummy loads, and its tree drew 7.6 mW and the dummy loads 0.8 mW on the workload. Clusters of
    30 sinks within 80 um (run G of ``runs/power_recovery.rst``) left one leaf net of 30 flops whose far
    six saw 85.6 ps of slew at TT once routed, over the 60 ps limit.
-3. ``flow/cts_post.tcl`` finds the nearest leaf buffer of each memory clock gate's own clock net, never
+3. ``flow/clock_leaves.tcl`` mends sinks that the tree builder hung far from their leaf buffer. A sink
+   whose clock pin lies more than 25 um (half the cluster diameter) from its leaf buffer moves to the
+   nearest other leaf of the same tree and depth within 25 um that has fewer than 22 sinks; a far sink
+   with no such leaf gets a new leaf buffer of the same type beside it, on the leaf buffer's input net,
+   which nearby far sinks of the same leaf share; and a leaf buffer that drives no other buffer and lies
+   beyond 25 um of all its sinks moves to their middle. The stage stops if any sink is left more than
+   27 um from its leaf buffer. In release 1.2, before this step, the builder left one flop 30.6 um from a
+   leaf whose buffer and 19 other sinks stood together, and that clock pin saw 74.9 ps of slew at TT once
+   routed (``runs/release_1_2.rst``).
+4. ``flow/cts_post.tcl`` finds the nearest leaf buffer of each memory clock gate's own clock net, never
    across another clock gate, hangs the gate on the net that feeds that leaf buffer and places it beside
    the memory's clock pin. The memory then takes the latency of the flops around it. The ``ICGx8DC``
    drives the 25 fF pin with about 30 ps of slew at the typical corner, where an ``ICGx1`` would give about
    90 ps, over the 60 ps limit, and it is about 10 ps faster than the ``BUFx12`` that stood in its place in
    release 1.0 (``runs/power_recovery.rst``).
-4. ``flow/scan_restitch.tcl`` stitches each chain again leaf by leaf (see Scan chains).
-5. The constraints are read again with the tree marked built, so the port budgets count from the mean
+5. ``flow/scan_restitch.tcl`` stitches each chain again leaf by leaf (see Scan chains).
+6. The constraints are read again with the tree marked built, so the port budgets count from the mean
    clock arrival, and timing is repaired at the slow and fast corners together, setup to a margin of 30 ps
    and hold to a margin of 10 ps, and 20 ps more at the memories' input pins (a minimum delay in the
    flow's constraints, which the hold stage takes off again). Hold is repaired in two steps, because repair
@@ -608,7 +617,7 @@ The clock tree stage runs in this order:
    at SS) goes wherever 60 ps of setup stay beside it, which covers the scan links, then ``BUFx2`` repairs
    the rest, mostly SRAM inputs on long paths, wherever 30 ps of setup stay. Every scan port that no longer meets a buffer of its own then gets one
    (``flow/scan_ports.tcl``).
-6. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
+7. Every clock net gets the double-spacing rule on M4 to M7; on M1 to M3 it keeps the layer's own spacing.
 
 Flat timing of the four blocks in the controller needs 6 ps of hold in each block (see Timing budget),
 and the repair's 10 ps margin, judged with global-route parasitics, does not keep that once the layout is
