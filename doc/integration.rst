@@ -218,11 +218,11 @@ logic, clock gates, hold and delay cells    2.8                 2.6
 total                                       156.4               83.2
 =========================================== =================== =====================
 
-Release 1.2 (commit 99753dc, rebuilt from a clean checkout, ``runs/release_1_2.rst``) draws 83.4 mW on this
-workload in both revisions (base 83.37 mW, change order 83.38 mW), under the 120 mW goal, so the controller's
-budget for four decoders is 334 mW on this workload, against 626 mW for release 1.0 (commit 22da0bb). The
-split above is from release 1.1's working build, run H (``runs/power_breakdown_1_1.rst``); release 1.2 adds
-the spare pool and its leakage, and was not split again. Neither release is signed off.
+Release 1.3 (commit 6fcb7db, built from a clean checkout, ``runs/release_1_3.rst``) draws 83.43 mW (base)
+and 83.44 mW (change order) on this workload, under the 120 mW goal, so the controller's budget for four
+decoders is about 334 mW on this workload, against 626 mW for release 1.0 (commit 22da0bb). The split above
+is from release 1.1's working build, run H (``runs/power_breakdown_1_1.rst``); later releases add the spare
+pool and its leakage and were not split again. No release is signed off.
 
 The static drop limit of 2% per rail covers the whole path from the controller's supply down to the
 cells, and the drops of the two levels add. The block's own drop is measured at that power with ideal
@@ -269,9 +269,9 @@ Open items and what the passes rest on
 ======================================
 
 The misses in ``signoff/pending`` come from two causes. The die area of both revisions and the starting
-utilization come from the upright check-list RAM (see `Outline`_). In release 1.2 one clock pin of the base's
-tree sees more slew at TT than the limit, in both revisions, because the clock tree builder put that flop on
-a leaf 30.6 um away.
+utilization come from the upright check-list RAM (see `Outline`_). In release 1.3 one net of the base, lane
+5's FIFO read pointer bit 1 behind one ``BUFx10`` with 108 pins, sees up to 0.3225 ns of slew at FF at 18 of
+its pins, over the 0.32 ns limit of their Liberty views, in both revisions.
 
 ============================================ ==================================================================
 key                                          miss
@@ -279,17 +279,17 @@ key                                          miss
 ``colusa_bpd:goals:die_area_um2``            die of 41,024 um2 against the goal of 36,900 um2
 ``utilization``                              starting utilization of 45.1% under the specification's 50%
 ``colusa_bpd_eco:goals:die_area_um2``        the same die in the change-order revision
-``colusa_bpd:clocks:slew/func/TT``           74.9 ps of clock slew at TT at one of 13,738 clock pins (60 ps limit)
-``colusa_bpd:clocks:slew/shift/TT``          the same pin in the shift mode
-``colusa_bpd_eco:clocks:slew/func/TT``       75.3 ps at the same pin in the change-order revision
-``colusa_bpd_eco:clocks:slew/shift/TT``      the same in the shift mode
+``colusa_bpd:electrical:slew/func/FF``       0.3225 ns of slew at FF at 18 pins of one net (0.32 ns limit)
+``colusa_bpd:electrical:slew/shift/FF``      the same pins in the shift mode
+``colusa_bpd_eco:electrical:slew/func/FF``   the same pins in the change-order revision
+``colusa_bpd_eco:electrical:slew/shift/FF``  the same in the shift mode
 ============================================ ==================================================================
 
 Neither revision is signed off. Releases are named by commit: release 1.0 is commit 22da0bb, release 1.1 is
-commit e89c0ab and release 1.2 is commit 99753dc. In release 1.2 both whole runs fail on the clock pin above,
-and the base's ``routing`` check was stopped for memory and passes when run again on its own
-(``runs/release_1_2.rst``). The release bars were run on releases 1.0 and 1.1, where both revisions fail on
-their open items (``runs/release_1_1.rst``, ``runs/release_1_0.rst``), and not on release 1.2.
+commit e89c0ab, release 1.2 is commit 99753dc and release 1.3 is commit 6fcb7db. In release 1.3 every clock
+pin of both revisions is within the 60 ps clock-slew limit, and both whole runs end SIGNOFF OPEN on the listed misses in the table above (``runs/release_1_3.rst``).
+The release bars were run on releases 1.0 and 1.1, where both revisions fail on their open items
+(``runs/release_1_1.rst``, ``runs/release_1_0.rst``), and not on releases 1.2 and 1.3.
 
 The sign-off passes rest on the following, as the sign-off command notes them:
 

@@ -7,20 +7,18 @@ leaves unconverged by GF(2) elimination, and returns one correction bit per faul
 stream. The graph and its lane schedule are loaded over a 100 MHz register ring. The block is one flat
 level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![Layout of release 1.2, base revision, spare cells in orange](runs/colusa_bpd_1_2.png)
+![Layout of release 1.3, base revision, spare cells in orange](runs/colusa_bpd_1_3.png)
 
-The current release is 1.2, commit 99753dc ([runs/release_1_2.rst](runs/release_1_2.rst)), and the picture
-is its base layout. **Neither revision is signed off.** Release 1.2's base carries a pool of 968 spare
-cells, and its change order is a metal-only revision that wires 146 of them and keeps every base-layer mask
-([doc/plan.rst](doc/plan.rst), Spare cells; [doc/eco.rst](doc/eco.rst)). It also mends two design faults of
-release 1.1 (repair with a check list that names a check twice, and a read-back lost to a core reset in its
-last serve cycle). In its rebuild from a clean checkout both whole `signoff run` configurations end SIGNOFF FAIL: one clock
-pin of 13,738 sees 74.9 ps of slew at TT in the base and 75.3 ps in the change order, over the 60 ps limit,
-and the base's `routing` check was stopped for memory (it passes when run again on its own). Everything
-else passes but the listed die-area goal, `equiv` of the metal-only revision included. The clock-slew miss
-is now listed in [signoff/pending](signoff/pending), and its fix is the next work. The commits after 99753dc
-change documents, records and the Makefile's call of the flow (now with `-j1`), which changes no result but gives
-every stage a new key.
+The current release is 1.3, commit 6fcb7db ([runs/release_1_3.rst](runs/release_1_3.rst)), and the picture
+is its base layout. **Neither revision is signed off.** Both whole `signoff run` configurations end SIGNOFF OPEN: every check
+passes but two listed misses, the die-area goal and the slew at FF of 18 pins on one net, 2.5 ps over the
+0.32 ns limit, in both revisions ([signoff/pending](signoff/pending)). Every clock pin is within the 60 ps
+clock-slew limit (43.4 ps at most). The base carries a pool of 968 spare cells, and the change order is a
+metal-only revision that wires 146 of them and keeps every base-layer mask ([doc/plan.rst](doc/plan.rst),
+Spare cells; [doc/eco.rst](doc/eco.rst)). The clock tree stage keeps every sink within 25 um of its leaf
+buffer ([doc/plan.rst](doc/plan.rst), Clock tree). Both revisions were built from a clean checkout with an
+empty build folder, and each whole `signoff run` judged every check at commit 94a5373. The commits after
+6fcb7db add a test, documents, records and the pending list that those runs read, and change no stage's key.
 
 ## Releases
 
@@ -31,23 +29,24 @@ A release is named by its commit, because a clone of main carries no tags.
 | 1.0 | 22da0bb | SIGNOFF OPEN on listed misses (die area, and the change order's `equiv`) | SIGNOFF FAIL | 156.4 mW | no | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | e89c0ab | SIGNOFF OPEN on the die area only (listed) | SIGNOFF FAIL | 83.2 mW | no | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 99753dc | SIGNOFF FAIL on one clock pin's slew (both) and a stopped `routing` check (base), die area open | not run | 83.4 mW | no | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | 6fcb7db | SIGNOFF OPEN on listed misses (die area, and one net's slew at FF) | not run | 83.4 mW | no | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
-## Release 1.2 against the targets
+## Release 1.3 against the targets
 
-The figures come from the whole `signoff run` of each revision in the rebuild of commit 99753dc and from our
-own checks in the same run ([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1's are in
-[runs/release_1_1.rst](runs/release_1_1.rst).
+The figures come from the whole `signoff run` of each revision in the build of commit 6fcb7db and from our
+own checks in the same build ([runs/release_1_3.rst](runs/release_1_3.rst)). Earlier releases' figures are in
+their records.
 
 | target | specification | base | change order | run |
 |---|---|---|---|---|
-| whole `signoff run` | SIGNOFF PASS | **SIGNOFF FAIL**, 25 passed: `clocks` failed (one clock pin, below), `routing` stopped (below), `goals` open on the listed die area | **SIGNOFF FAIL**, 26 passed: `clocks` failed (the same pin), `goals` open on the listed die area | [release_1_2](runs/release_1_2.rst) |
-| setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | +38.7 ps, both modes | +33.8 ps, both modes, no swap | `signoff run` slack |
-| hold at FF | no violation, 6 ps goal | **+8.14 ps, met** | **+7.33 ps, met** | `signoff run` slack, goals |
-| hold at SS and TT | no violation | +23.8 ps, +14.7 ps | +23.5 ps, +14.7 ps | `signoff run` slack |
-| power on the workload, TT | at most 120 mW (goal) | **83.37 mW, met** | **83.38 mW, met** | `signoff run` power, goals |
+| whole `signoff run` | SIGNOFF PASS | **SIGNOFF OPEN**, 26 passed: `electrical` open on one net's slew at FF (listed, below), `goals` open on the listed die area | **SIGNOFF OPEN**, 26 passed: `electrical` open on the same net (listed), `goals` open on the listed die area | [release_1_3](runs/release_1_3.rst) |
+| setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | +55.1 ps, both modes | +54.3 ps, both modes, no swap | `signoff run` slack |
+| hold at FF | no violation, 6 ps goal | **+8.03 ps, met** | **+7.99 ps, met** | `signoff run` slack, goals |
+| hold at SS and TT | no violation | +18.7 ps, +15.3 ps | +18.7 ps, +15.2 ps | `signoff run` slack |
+| power on the workload, TT | at most 120 mW (goal) | **83.43 mW, met** | **83.44 mW, met** | `signoff run` power, goals |
 | min-sum iteration, full graph | at most 640 cycles | 592 on the workload graph | 592 on the workload graph | bench `+test=workload` |
 | peeling, per popped check | at most 8 cycles | 8 | 8 | bench `+test=workload` |
-| size | about 50,000 cells (estimate), ceiling 100,000 | 64,155 synthesized, 68,169 placed (968 spares among them) | 64,373 synthesized, 68,169 placed (the base's cells, 146 spares wired) | `signoff run` size |
+| size | about 50,000 cells (estimate), ceiling 100,000 | 64,155 synthesized, 68,140 placed (968 spares among them) | 64,373 synthesized, 68,140 placed (the base's cells, 146 spares wired) | `signoff run` size |
 | SRAM macros | 22 | 22, pins facing as planned | unchanged from the base | `scripts/sram_count.py`, `make check-layout` |
 | outline | 1.4:1, long side north | 239.652 x 171.180 um, ratio 1.4000, long side north | unchanged from the base | `make check-layout`, `signoff run` frozen |
 | die area | at most 36,900 um2 (goal) | **41,024 um2, open** | **41,024 um2, open** | `signoff run` goals, [signoff/pending](signoff/pending) |
@@ -56,10 +55,11 @@ own checks in the same run ([runs/release_1_2.rst](runs/release_1_2.rst)). Relea
 | SLVT share | at most 32% of cells | 10.0% | not measured | `scripts/slvt_share.py` |
 | scan | 16 chains, none mixing domains | 16 chains (13,738 flops) shift on the final netlist | 16 chains (13,738 flops) shift on the final netlist | `make check-scan`, `make eco-scan` |
 | four-state reset | no control output unknown after reset | none unknown | not measured | `scripts/xcheck.py` |
-| clock slew at TT | at most 60 ps | **74.9 ps at one of 13,738 clock pins, failed** (listed from now on) | **75.3 ps at the same pin, failed** (listed from now on) | `signoff run` clocks |
+| clock slew at TT | at most 60 ps | **43.4 ps at most, met** | **43.4 ps at most, met** | `signoff run` clocks |
+| slew, capacitance and fanout | within the Liberty and SDC limits | **0.3225 ns of slew at FF at 18 pins of one net, over 0.32 ns (listed)**; every other item met | **the same pins (listed)**; every other item met | `signoff run` electrical, [signoff/pending](signoff/pending) |
 | static IR drop | at most 2% per rail | 0.51% | 0.51% | `signoff run` ir |
 | pin access at macros and boundary | no violation | 0 violations | not measured | `scripts/pin_access.py` |
-| routing | no violation | router 0 markers; no violation in the check run again on its own (in the whole run one of its tile runs was stopped for memory) | router 0 markers in one run, no violation at sign-off | `signoff run` routing |
+| routing | no violation | router 0 markers, no violation at sign-off | router 0 markers in one run, no violation at sign-off | `signoff run` routing |
 | DRC | no violation | no judged marker in the 87 of 432 windows judged, the other 345 not judged | no judged marker in the 87 of 432 windows judged, the other 345 not judged | `signoff run` drc |
 | LVS | no violation | pass | pass | `signoff run` lvs |
 | bench | every run passes | 16 of 16 items, gate-level runs (24 items) pass | 16 of 16 items with `+test=peel_force`, gate-level runs (24 items) pass | `signoff run` bench, gatesim |
@@ -77,31 +77,28 @@ power and the IR drop are estimates.
 
 ## What is open
 
-- Clock slew: in release 1.2's base one clock pin of 13,738, `u_array.g_bank[6].u_bank.rd_slot_q[1]`, sees
-  74.9 ps at TT, over the 60 ps limit. The clock tree builder put that flop on a leaf whose buffer and other
-  19 sinks lie 30.6 um away. Both whole runs fail `clocks` on it, and it is listed in
-  [signoff/pending](signoff/pending) for later runs. The fix, moving such sinks to the nearest leaf after the
-  tree is built, needs the base built again from the tree on and the change order made again on it
-  ([runs/release_1_2.rst](runs/release_1_2.rst)).
-- The base's whole run ended its `routing` check in an error: one of its tile runs was killed for memory
-  while the revision's router ran beside it, since the sign-off processes had the highest OOM score so that
-  the router would be kept. The check run again on its own on the same GDS passes 6 of 6 items, but the whole
-  run's verdict stays as it was recorded ([runs/release_1_2.rst](runs/release_1_2.rst)).
-- The release bars (`make release-check`) and the six DRC `--seed` draws were not run on release 1.2. The
-  default draw of each whole run judged 87 of the die's 432 windows with no judged marker, and the other 345
-  were not judged. The draws on the 1.2 working build judged 247 and 246 windows ([runs/base_1_2.rst](runs/base_1_2.rst)).
+- Slew at FF: 18 input pins of one net of the base (`net7153`, lane 5's FIFO read pointer bit 1 behind one
+  `BUFx10`, 108 pins in a 12 by 16 um patch) see up to 0.3225 ns at FF, over the 0.32 ns limit of their
+  Liberty views, in both revisions; release 1.2's worst pin read 0.296 ns. It is listed in
+  [signoff/pending](signoff/pending). The fix splits that load in the base and makes the change order again
+  on it, a router run of each ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- `make signoff-base` exits with status 2, on the listed starting utilization (our own check); both whole
+  runs end SIGNOFF OPEN on their listed misses.
+- The release bars (`make release-check`) and the six DRC `--seed` draws were not run on release 1.3. The
+  default draw of each whole run judged 87 of the die's 432 windows with no judged marker, and
+  the other windows were not judged. The draws on the 1.2 working build judged 247 and 246 windows
+  ([runs/base_1_2.rst](runs/base_1_2.rst)).
 - The all-layer fallback (`make eco-all`) has been tried only at global routing, not built.
 - The die area (both revisions) and the starting utilization (45.1%) miss their targets because the upright
   check-list RAM sets the core height. Turned, it has no legal access to 35 of its signal pins
   ([signoff/pending](signoff/pending), [runs/first_full_pass.rst](runs/first_full_pass.rst)).
-- In release 1.2's rebuild `make signoff-base` exited with status 2 on the clock slew, the stopped routing
-  check and the listed utilization miss ([runs/release_1_2.rst](runs/release_1_2.rst)).
-- Commit 99753dc's Makefile lets an outer `make -j` start the flow's steps of one stage side by side, which
-  cost release 1.2's rebuild one fill step; later commits call the flow with `-j1`.
-- Clock skew over registers and SRAM clock pins is 79.0 ps. The hold cells on functional paths come from
+- Clock skew over registers and SRAM clock pins is 75.0 ps. The hold cells on functional paths come from
   skew between the free and the gated branches of the tree, which was not addressed. Ordering scan leaves by
   clock arrival removed 565 scan-link hold cells but cost 1,106 slew buffers, and was dropped
   ([runs/power_recovery.rst](runs/power_recovery.rst)).
+- The clock tree stage's leaf step judges distance, not slew: a sink within 25 um of its leaf buffer can
+  still see more slew once routed if its leg takes a long detour. The sign-off `clocks` check is what
+  judges it ([doc/plan.rst](doc/plan.rst), Clock tree).
 - The flow chooses the port budget's reference register once for all corners, in the hold stage before its
   clock-buffer swaps, where sign-off chooses one at each corner. The hold stage's 6 ps guard on port paths
   covers the difference (4.2 ps at FF on run H). Judging port paths one corner at a time after the swaps
@@ -132,16 +129,16 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc
 integration notes ([doc/integration.rst](doc/integration.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the reference model, the RTL at full size, the bench,
 coverage, mutants, both SDC modes, scan, the flow to GDS that `make` rebuilds, the 6 ps hold margin
-([runs/hold_eco.rst](runs/hold_eco.rst)) and both revisions' hand-off views (`make handoff`, made for release 1.2). RTL freeze is commit
+([runs/hold_eco.rst](runs/hold_eco.rst)) and both revisions' hand-off views (`make handoff`, made for release 1.3). RTL freeze is commit
 a8b75f2, and from there an RTL change needs a reason from a report, a review or a failing test.
 
 ## Change-order revision
 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision. Its RTL,
-model, bench and specification are `eco/change_order.patch`. From release 1.2 on, `make eco` wires it from the
-base's spare cells as a metal-only revision of the final base database; releases 1.0 and 1.1 added new cells
-([doc/eco.rst](doc/eco.rst)). Release 1.2's figures stand beside the base's above, and those of releases 1.0
-and 1.1 are in [doc/eco.rst](doc/eco.rst) and their records.
+model, bench and specification are `eco/change_order.patch`. `make eco` wires it from the base's spare cells
+as a metal-only revision of the final base database; releases 1.0 and 1.1 added new cells
+([doc/eco.rst](doc/eco.rst)). Release 1.3's figures stand beside the base's above, and those of earlier
+releases are in [doc/eco.rst](doc/eco.rst) and their records.
 
 ## Layout of the repository
 
