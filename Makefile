@@ -40,7 +40,7 @@ CTS_INPUTS := flow/cts.mk flow/spare_padding.tcl flow/cts_pre.tcl flow/cts_post.
 ROUTE_INPUTS := flow/route.mk flow/spare_padding.tcl flow/route_layers.tcl
 DETAIL_ROUTE_INPUTS := flow/detail_route.mk
 
-.PHONY: all synth floorplan place cts grt route hold hold-eco finish handoff layout-image cases bench mutants coverage early check-floorplan \
+.PHONY: all synth floorplan place cts grt route hold hold-eco electrical electrical-run finish handoff layout-image cases bench mutants coverage early check-floorplan \
   signoff check-layout ci clean-flow
 
 all: finish
@@ -85,9 +85,41 @@ hold-eco:
 	cp $(RESULTS)/5_4_hold.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_hold.sdc $(RESULTS)/5_route.sdc
 
+# Slew and capacitance on the routed database with extracted parasitics at every corner (flow/electrical_eco.tcl):
+# a net with a pin above 95% of its limit has its load split by a new buffer, which the router connects. It
+# reads 5_4_hold.odb, and flow/electrical_check.tcl then judges its result with a new extraction and fails on
+# any pin over its limit. The result replaces 5_route.odb and 5_route.sdc for the finish steps. Its router
+# runs in the same attempts as the change order's (ECO_RETRY). ELECTRICAL_RUN loads the typical corner too,
+# since sign-off judges slew there as well.
+ELECTRICAL_RUN = $(call ORFS_CALL,$(1)) CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+ELECTRICAL_INPUTS := flow/electrical_eco.tcl flow/electrical_check.tcl flow/electrical_limits.tcl flow/extract_spef.tcl
+electrical: hold
+	@$(STAGE) electrical $(RESULTS)/5_5_electrical.odb $(STAMP_DIR)/hold.key $(ELECTRICAL_INPUTS) -- \
+	  $(MAKE) --no-print-directory electrical-run
+
+electrical-run:
+	@$(call ECO_RETRY,base,$(RESULTS),$(BUILD)/logs/asap7/colusa_bpd/base,5_5_electrical,flow/electrical_eco.tcl,\
+	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
+	$(call ELECTRICAL_RUN,$(NUM_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/electrical_check.tcl RUN_LOG_NAME_STEM=5_6_electrical_check \
+	  ELECTRICAL_ODB=5_5_electrical.odb ELECTRICAL_SDC=5_5_electrical.sdc
+	cp $(RESULTS)/5_5_electrical.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_electrical.sdc $(RESULTS)/5_route.sdc
+
+# The electrical check alone, on ELECTRICAL_CHECK_ODB and ELECTRICAL_CHECK_SDC in the base's results, for
+# tests/checks/electrical (PROBE_WEAKEN=1 weakens the driver of the worst net first)
+ELECTRICAL_CHECK_ODB ?= 6_final.odb
+ELECTRICAL_CHECK_SDC ?= 6_final.sdc
+ELECTRICAL_CHECK_SPEF ?= $(RESULTS)/electrical_check.spef
+PROBE_WEAKEN ?= 0
+.PHONY: electrical-check
+electrical-check:
+	$(call ELECTRICAL_RUN,$(NUM_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/electrical_check.tcl RUN_LOG_NAME_STEM=electrical_check \
+	  ELECTRICAL_ODB=$(ELECTRICAL_CHECK_ODB) ELECTRICAL_SDC=$(ELECTRICAL_CHECK_SDC) ELECTRICAL_SPEF=$(ELECTRICAL_CHECK_SPEF) \
+	  PROBE_WEAKEN=$(PROBE_WEAKEN)
+
 # Final database and netlist, then the GDS
-finish: hold
-	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/hold.key -- \
+finish: electrical
+	@$(STAGE) finish $(RESULTS)/6_final.gds $(STAMP_DIR)/electrical.key -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views for chip integration
@@ -191,12 +223,17 @@ ECO_RETRY = mkdir -p $(2) && rm -f $(2)/eco_access_nets.txt $(3)/$(4)_stopped_*.
 	done; \
 	echo "ECO: the router stopped on pins without access points in three attempts"; exit 1
 
+# The revision's routed database is judged as the base's is (flow/electrical_check.tcl): the stage fails on any
+# pin over its slew, capacitance or fanout limit with extracted parasitics.
 eco-metal: finish
-	@$(STAGE) eco-metal $(ECO_RESULTS)/6_1_fill.odb $(STAMP_DIR)/finish.key eco/metal_change.tcl flow/spare_nets.tcl -- \
+	@$(STAGE) eco-metal $(ECO_RESULTS)/6_1_fill.odb $(STAMP_DIR)/finish.key eco/metal_change.tcl flow/spare_nets.tcl \
+	  flow/electrical_check.tcl flow/electrical_limits.tcl -- \
 	  $(MAKE) --no-print-directory eco-metal-run
 
 eco-metal-run:
 	@$(call ECO_RETRY,$(ECO_VARIANT),$(ECO_RESULTS),$(ECO_LOGS),6_metal,eco/metal_change.tcl,ECO_BASE_VARIANT=base)
+	$(call ELECTRICAL_RUN,$(NUM_CORES)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/electrical_check.tcl \
+	  RUN_LOG_NAME_STEM=6_metal_electrical_check ELECTRICAL_ODB=6_1_fill.odb ELECTRICAL_SDC=6_1_fill.sdc
 
 # The flow's own 6_final.sdc step copies the router's constraints, which this variant has not got, so the
 # edit's constraints are copied instead.
