@@ -629,6 +629,22 @@ clock arrival, a median of 8 ps is lost, and on a few SRAM inputs up to 16 ps
 (``flow/hold_eco.tcl``) repairs the endpoints left under 6 ps on the extracted layout by moving their cells
 to a slower threshold voltage, which changes no wire.
 
+Slew and capacitance are repaired after placement and after global routing, 20% under the Liberty limits
+with estimated parasitics (``SLEW_MARGIN`` and ``CAP_MARGIN``). Routing and the hold stage change nets after
+that, and the estimate reads less than extraction on long nets with many loads. In release 1.3 one such net,
+a FIFO read-pointer bit behind one ``BUFx10`` with 108 mux and select pins, reached 0.3225 ns of slew at FF
+once extracted, over the 0.32 ns limit (``runs/release_1_3.rst``). Moving its driver to SLVT took only
+3 ps off (a trial on that layout), because the slew comes from the wire. The electrical stage
+(``flow/electrical_eco.tcl``) therefore runs after the hold stage, on the last layout that the flow changes
+before the finish steps. It extracts the routed layout as sign-off does and reads that extraction at SS, TT
+and FF. Every net with a pin above 95% of its slew, capacitance or fanout limit at any corner has its load
+split: a new buffer of the driver's master takes the half of the loads farthest from the driver, at their
+centre. The new buffers are legalized beside the locked layout, and the router routes their nets and the
+signal nets of the cells within 1 um of them again. ``flow/electrical_check.tcl`` then extracts the result
+in a session of its own and stops the flow on any pin over its limit. It judges the change order's routed
+layout in the same way. A split is the one repair here; a net that a split cannot serve (a clock net, a
+port, a single load) stops the stage with its name.
+
 ``scripts/clock_report.py`` reports insertion delay and skew for each clock and corner, with register
 and SRAM clock pins apart and together, because the tree builder's own figures count registers only.
 
