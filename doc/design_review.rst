@@ -389,7 +389,8 @@ The first runs of the 1.2 base and of the edit found Q1 and Q2, both in the pool
 |     | grid check failed on them. LVS, which traces metal, passed.               |          | revision's edit started over from the new base.                          |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 
-The whole sign-off runs of release 1.2's rebuild found R1, in the clock tree stage.
+The whole sign-off runs of release 1.2's rebuild found R1, in the clock tree stage, and those of release 1.3
+found R2, after routing.
 
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
 | id  | failing case                                                              | severity | fix, or reason for none                                                  | covered by                       |
@@ -400,4 +401,15 @@ The whole sign-off runs of release 1.2's rebuild found R1, in the clock tree sta
 |     | in both revisions, and clocks failed both whole runs. Nothing in the flow |          | the stage stops if a sink is left more than 27 um away. On release 1.2's | runs (runs/release_1_3.rst)      |
 |     | bounded a sink's distance from its leaf buffer, so any rebuild could meet |          | placement it moved 83 sinks and added 24 leaf buffers; the base was      |                                  |
 |     | it again.                                                                 |          | built again from the tree on and the change order made again on it.      |                                  |
++-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+
+| R2  | Release 1.3 left net7153, lane 5's FIFO read pointer bit 1 behind one     | high     | flow/electrical_eco.tcl runs after the hold stage: it extracts the       | tests/checks/electrical (make    |
+|     | BUFx10 with 108 mux and select pins, at 0.3225 ns of slew at FF with      |          | routed layout as sign-off does, reads it at SS, TT and FF, and splits    | checks-selftest); electrical in  |
+|     | extracted parasitics, over the 0.32 ns Liberty limit, in both revisions,  |          | the load of every net with a pin above 95% of its slew, capacitance or   | release 1.4's whole sign-off     |
+|     | and electrical failed both whole runs. The repairs after placement and    |          | fanout limit with a new buffer at the far half of the loads, which the   | runs (runs/release_1_4.rst)      |
+|     | global routing aim 20% under the limits with estimated parasitics, and    |          | router connects. flow/electrical_check.tcl then extracts the result      |                                  |
+|     | nothing judged slew or capacitance after routing and the hold stage, so   |          | again and stops the flow on any pin over its limit, in the base and in   |                                  |
+|     | any rebuild could meet it again.                                          |          | the change order. On release 1.3's routed base it split net7153 alone;   |                                  |
+|     |                                                                           |          | the worst pin then read 292.9 ps at SS and 285.3 ps at FF. A trial that  |                                  |
+|     |                                                                           |          | moved the driver to SLVT took 3 ps off, since the slew comes from the    |                                  |
+|     |                                                                           |          | wire.                                                                    |                                  |
 +-----+---------------------------------------------------------------------------+----------+--------------------------------------------------------------------------+----------------------------------+

@@ -70,7 +70,7 @@ checks-selftest:
 	tests/checks/drc_summary/run.sh $(CHECKS_ROUTED) $(CHECKS_DRC) || status=1; \
 	tests/checks/memory_inputs/run.sh $(CHECKS_ODB) $(RESULTS)/5_4_hold.sdc || status=1; \
 	tests/checks/clock_leaves/run.sh $(RESULTS)/4_cts.odb || status=1; \
-	tests/checks/electrical/run.sh 5_5_electrical.odb 5_5_electrical.sdc || status=1; \
+	tests/checks/electrical/run.sh || status=1; \
 	tests/checks/power_breakdown/run.sh $(CHECKS_ODB) $(CHECKS_POWER_RUN)/power $(CHECKS_POWER_RUN)/report.json \
 	  signoff/colusa_bpd.limits.toml || status=1; \
 	tests/checks/spare_pool/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains_leaf.tsv || status=1; \
