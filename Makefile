@@ -106,7 +106,8 @@ electrical-run:
 	cp $(RESULTS)/5_5_electrical.sdc $(RESULTS)/5_route.sdc
 
 # The electrical check alone, on ELECTRICAL_CHECK_ODB and ELECTRICAL_CHECK_SDC in the base's results, for
-# tests/checks/electrical (PROBE_WEAKEN=1 weakens the driver of the worst net first)
+# tests/checks/electrical. PROBE_WEAKEN=1 first makes the buffer that drives the worst pin weaker, and stops if that
+# driver is no buffer; tests/checks/electrical does not use it.
 ELECTRICAL_CHECK_ODB ?= 6_final.odb
 ELECTRICAL_CHECK_SDC ?= 6_final.sdc
 ELECTRICAL_CHECK_SPEF ?= $(RESULTS)/electrical_check.spef

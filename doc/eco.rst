@@ -62,75 +62,76 @@ prior                           9 AND2 (11 on release 1.1's base)         the pe
                                                                           register's output is inverted)
 =============================== ========================================= ===========================================
 
-On the bases of releases 1.2 and 1.3 that is 146 spares: 143 gates and 3 flops. The prior's loads are told apart from the window register's
+On the bases of releases 1.2 to 1.4 that is 146 spares: 143 gates and 3 flops. The prior's loads are told apart from the window register's
 own enable, the scan chain and the banks' init data by the registers behind their other inputs: a load of
 the peeling engine sees only ``win_prior`` bits and registers of ``u_peel``. The edit's trial on release
 1.1's base is ``runs/spare_trial.rst``.
 
-The revision in release 1.3
+The revision in release 1.4
 ---------------------------
 
-The figures are from the build of release 1.3, commit 6fcb7db (``runs/release_1_3.rst``). The script took
-146 spares, forced the peeling engine's prior at 29 pins, cleared the nets of the 3,506 cells within 1 um of
-the used spares except 109 pins on memory and port nets, and routed 1,892 nets again. The router needed one
-attempt, met no pin without an access point, and converged to 0 markers in five iterations (3,170, 182, 104,
-5, 0) in 1 h 32 min on 14 threads (peak 34.7 GB).
+The figures are from the build of release 1.4, commit 6b1ce0a (``runs/release_1_4.rst``), whose base has one
+buffer more than release 1.3's (the electrical stage's split of one net). The script took 146 spares, forced
+the peeling engine's prior at 29 pins, cleared the nets of the 3,506 cells within 1 um of the used spares
+except 109 pins on memory and port nets, and routed 1,892 nets again. The router needed one attempt, met no
+pin without an access point, and converged to 0 markers in five iterations (3,130, 174, 102, 2, 0) in 1 h 26
+min on 14 threads (peak 34.2 GB). The electrical check then passed on the revision's routed database (worst
+slew 291.97 ps at SS and 285.52 ps at FF, against 320 ps).
 
 .. code-block:: text
 
    ECO: 146 spares used (3 SDFHx1_ASAP7_75t_L, 10 NOR2x1_ASAP7_75t_SL, 73 AO21x1_ASAP7_75t_SL, 5 INVx2_ASAP7_75t_SL, 27 AND2x2_ASAP7_75t_SL, ...)
    ECO: 1892 nets routed again
+   CHECK PASS electrical: no pin over its slew, capacitance or fanout limit at corners slow typ fast, 0 within 5.0%
    CHECK PASS eco_count 0 (0 added, 0 moved, 0 removed, 0 resized; fill 0 added, 0 moved, 0 removed; 146 spares used, 602 pins on 307 nets rewired)
 
 ``eco/count_changes.py --metal`` fails on any instance added, moved, removed or resized, fill included, and
 was seen to fail on a copy of the base with 401 cells moved (``make eco-count-selftest``).
 
-The two GDS files differ in no cell reference but vias: 19,198 via references only in the base's and
-21,258 only in the revision's (``VIA_VIA12`` to ``VIA_VIA67``), and top-level shapes on layers 20/0 to
+The two GDS files differ in no cell reference but vias: 19,170 via references only in the base's and
+21,316 only in the revision's (``VIA_VIA12`` to ``VIA_VIA67``), and top-level shapes on layers 20/0 to
 70/0, M2 to M7, only. So the revision changes the masks of M2 to M7 and of the vias V1 to V6, and keeps
 every base-layer mask and M1 (``scripts/gds_diff.py`` on the two final GDS files):
 
 .. code-block:: text
 
-   cell references: 19198 only in the first, 21258 only in the second
-     only in the first, by cell or layer: VIA_VIA12 2549, VIA_VIA23 12056, VIA_VIA34 3395, VIA_VIA45 918, VIA_VIA56 264, VIA_VIA67 16
-     only in the second, by cell or layer: VIA_VIA12 2665, VIA_VIA23 12698, VIA_VIA34 4336, VIA_VIA45 1176, VIA_VIA56 349, VIA_VIA67 34
-   top-level shapes: 24732 only in the first, 26787 only in the second
-     only in the first, by cell or layer: 20/0 10104, 30/0 10618, 40/0 2968, 50/0 841, 60/0 189, 70/0 12
-     only in the second, by cell or layer: 20/0 10452, 30/0 11472, 40/0 3589, 50/0 1014, 60/0 239, 70/0 21
+   cell references: 19170 only in the first, 21316 only in the second
+     only in the first, by cell or layer: VIA_VIA12 2592, VIA_VIA23 12019, VIA_VIA34 3372, VIA_VIA45 912, VIA_VIA56 260, VIA_VIA67 15
+     only in the second, by cell or layer: VIA_VIA12 2703, VIA_VIA23 12796, VIA_VIA34 4313, VIA_VIA45 1132, VIA_VIA56 339, VIA_VIA67 33
+   top-level shapes: 24652 only in the first, 26807 only in the second
+     only in the first, by cell or layer: 20/0 10089, 30/0 10582, 40/0 2948, 50/0 835, 60/0 187, 70/0 11
+     only in the second, by cell or layer: 20/0 10522, 30/0 11500, 40/0 3561, 50/0 968, 60/0 236, 70/0 20
 
-The revision's whole ``signoff run`` (``make signoff-eco`` on 7 threads, from the patched tree, at commit
-94a5373) passes 26 checks, among them ``frozen`` with 7 of 7 items (``base_layers`` among them, no exception),
-``equiv`` with 6 of 6, ``clocks`` (43.4 ps of clock slew at TT at most), ``crossings`` (the spare
-synchronizer under its entry), ``rtl``, ``routing``, ``drc``, ``lvs`` and the timing, and ends SIGNOFF OPEN
-on two listed misses of the base that the edit keeps: the slew at FF of 18 pins on one net (0.3225 ns against
-0.32 ns) and the die area (``signoff/pending``). Our own checks pass: the change count above, the scan shift
-through all 16 chains of the final netlist, and the miter proof (``make eco-prove``), which is kept as a
-second, independent proof.
+The revision's whole ``signoff run`` (``make signoff-eco`` on 7 threads, from the patched tree, in a clean
+checkout of commit e68b755) passes 27 checks, among them ``frozen`` with 7 of 7 items (``base_layers`` among
+them, no exception), ``equiv`` with 6 of 6, ``electrical``, ``clocks`` (43.4 ps of clock slew at TT at most),
+``crossings`` (the spare synchronizer under its entry), ``rtl``, ``routing``, ``drc``, ``lvs`` and the timing,
+and ends SIGNOFF OPEN on one listed miss of the base that the edit keeps, the die area
+(``signoff/pending``). Our own checks pass: the change count above, the scan shift through all 16 chains of
+the final netlist, and the miter proof (``make eco-prove``), which is kept as a second, independent proof.
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 322 s
-   PASS  clocks       16 of 16 items passed, 776 s
-   PASS  equiv        6 of 6 items passed, 1482 s
-   OPEN  electrical   11 of 13 items passed, 274 s
-           fail slew/func/FF: 18 pins over; worst _081336_/A1 0.3225 ns (at most 0.32), _080775_/A1 0.3225 ns (at most 0.32) [open: ...]
-   SIGNOFF OPEN colusa_bpd_eco (not signed off): 26 passed; open: electrical, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  electrical   13 of 13 items passed, 358 s
+   PASS  frozen       7 of 7 items passed, 424 s
+   PASS  clocks       16 of 16 items passed, 871 s
+   PASS  equiv        6 of 6 items passed, 1244 s
+   SIGNOFF OPEN colusa_bpd_eco (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
    CHECK PASS scan_shift 16 chains, 13738 flops, longest 872, 1760 shift cycles
    ECO proof: 28546 outputs and 14065 inputs compared, 135 points in one netlist only
    RESULT eco_equivalence: PASS, the netlists are equivalent
 
 ============================ ============================= =============================
-figure                       release 1.1, all-layer        release 1.3, metal-only
+figure                       release 1.1, all-layer        release 1.4, metal-only
 ============================ ============================= =============================
 cells added                  297 (294 gates, 3 flops)      0 (146 spares wired)
 cells removed                6                             0
 cells resized                21 (setup swaps)              0
 fill added and removed       1,018 and 853                 0 and 0
 nets routed again            4,683                         1,892
-router                       one run, 0 markers, 62 min    one run, 0 markers, 92 min
+router                       one run, 0 markers, 62 min    one run, 0 markers, 86 min
 setup at SS, signed          +10.3 ps after 30 swaps       +54.3 ps, no swap
-hold at FF                   +7.51 ps                      +7.99 ps
+hold at FF                   +7.51 ps                      +8.00 ps
 power on the workload        83.19 mW                      83.44 mW
 masks changed                every mask                    M2 to M7 and V1 to V6
 ``frozen``                   7 of 7, with ``except``       7 of 7, ``base_layers``, no ``except``

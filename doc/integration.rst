@@ -218,7 +218,7 @@ logic, clock gates, hold and delay cells    2.8                 2.6
 total                                       156.4               83.2
 =========================================== =================== =====================
 
-Release 1.3 (commit 6fcb7db, built from a clean checkout, ``runs/release_1_3.rst``) draws 83.43 mW (base)
+Release 1.4 (commit 6b1ce0a, ``runs/release_1_4.rst``) draws 83.43 mW (base)
 and 83.44 mW (change order) on this workload, under the 120 mW goal, so the controller's budget for four
 decoders is about 334 mW on this workload, against 626 mW for release 1.0 (commit 22da0bb). The split above
 is from release 1.1's working build, run H (``runs/power_breakdown_1_1.rst``); later releases add the spare
@@ -268,10 +268,8 @@ rest of the pool in the same way (``doc/plan.rst``, Spare cells).
 Open items and what the passes rest on
 ======================================
 
-The misses in ``signoff/pending`` come from two causes. The die area of both revisions and the starting
-utilization come from the upright check-list RAM (see `Outline`_). In release 1.3 one net of the base, lane
-5's FIFO read pointer bit 1 behind one ``BUFx10`` with 108 pins, sees up to 0.3225 ns of slew at FF at 18 of
-its pins, over the 0.32 ns limit of their Liberty views, in both revisions.
+The misses in ``signoff/pending`` have one cause: the die area of both revisions and the starting
+utilization come from the upright check-list RAM (see `Outline`_).
 
 ============================================ ==================================================================
 key                                          miss
@@ -279,17 +277,14 @@ key                                          miss
 ``colusa_bpd:goals:die_area_um2``            die of 41,024 um2 against the goal of 36,900 um2
 ``utilization``                              starting utilization of 45.1% under the specification's 50%
 ``colusa_bpd_eco:goals:die_area_um2``        the same die in the change-order revision
-``colusa_bpd:electrical:slew/func/FF``       0.3225 ns of slew at FF at 18 pins of one net (0.32 ns limit)
-``colusa_bpd:electrical:slew/shift/FF``      the same pins in the shift mode
-``colusa_bpd_eco:electrical:slew/func/FF``   the same pins in the change-order revision
-``colusa_bpd_eco:electrical:slew/shift/FF``  the same in the shift mode
 ============================================ ==================================================================
 
 Neither revision is signed off. Releases are named by commit: release 1.0 is commit 22da0bb, release 1.1 is
-commit e89c0ab, release 1.2 is commit 99753dc and release 1.3 is commit 6fcb7db. In release 1.3 every clock
-pin of both revisions is within the 60 ps clock-slew limit, and both whole runs end SIGNOFF OPEN on the listed misses in the table above (``runs/release_1_3.rst``).
-The release bars were run on releases 1.0 and 1.1, where both revisions fail on their open items
-(``runs/release_1_1.rst``, ``runs/release_1_0.rst``), and not on releases 1.2 and 1.3.
+commit e89c0ab, release 1.2 is commit 99753dc, release 1.3 is commit 6fcb7db and release 1.4 is commit
+6b1ce0a. In release 1.4 every pin of both revisions is within its slew and capacitance limits and every clock
+pin within the 60 ps clock-slew limit, and both whole runs end SIGNOFF OPEN on the listed die area alone
+(``runs/release_1_4.rst``). The release bars were run on releases 1.0 and 1.1, where both revisions fail on
+their open items (``runs/release_1_1.rst``, ``runs/release_1_0.rst``), and not on releases 1.2 to 1.4.
 
 The sign-off passes rest on the following, as the sign-off command notes them:
 

@@ -54,6 +54,8 @@ release 1.2 base        clean rebuild, sign-off     +38.7     0        +8.1     
 release 1.2 ECO         clean rebuild, sign-off     +33.8     0        +7.3        n/a        0       19,423       68,169  release_1_2
 release 1.3 base        clean rebuild, sign-off     +55.1     0        +8.0        0          0       19,420       68,140  release_1_3
 release 1.3 ECO         clean rebuild, sign-off     +54.3     0        +8.0        n/a        0       19,420       68,140  release_1_3
+release 1.4 base        electrical stage, sign-off  +54.6     0        +8.0        0          0       19,420       68,141  release_1_4
+release 1.4 ECO         metal-only edit, sign-off   +54.3     0        +8.0        n/a        0       19,420       68,141  release_1_4
 ======================  ==========================  ========  =======  ==========  =========  ======  ===========  ======  =================
 
 Full passes 1 and 2 give the slack after the repair that follows the clock tree (placement parasitics,
@@ -90,7 +92,12 @@ The release 1.3 rows are the build of commit 6fcb7db, with the sign-off command'
 at commit 94a5373, the router's markers at its end, and standard cells (fill and taps left out, 10,369 um2)
 and macros; their DRC column counts judged markers in the default draw.
 
-Report excerpts kept here: ``release_1_3.rst`` and ``release_1_3_report.txt`` (release 1.3's build, both whole runs), ``release_1_2.rst`` and ``release_1_2_report.txt`` (release 1.2's rebuild, both whole runs), ``release_1_1.rst`` and ``release_1_1_report.txt`` (release 1.1's rebuild, both verdicts and the release bars), ``release_1_0.rst`` and ``release_1_0_report.txt`` (release 1.0's rebuild, likewise), ``eco_signoff_1_1.rst`` (the change order's first whole run on the 1.1 working build), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
+The release 1.4 rows are the build of commit 6b1ce0a, which continued release 1.3's from its hold stage, with
+the sign-off command's slack from the whole runs at commit e68b755, the router's markers at its end, and
+standard cells (fill and taps left out, 10,369 um2) and macros; their DRC column counts judged markers in the
+default draw.
+
+Report excerpts kept here: ``release_1_4.rst`` and ``release_1_4_report.txt`` (release 1.4's build, both whole runs), ``release_1_3.rst`` and ``release_1_3_report.txt`` (release 1.3's build, both whole runs), ``release_1_2.rst`` and ``release_1_2_report.txt`` (release 1.2's rebuild, both whole runs), ``release_1_1.rst`` and ``release_1_1_report.txt`` (release 1.1's rebuild, both verdicts and the release bars), ``release_1_0.rst`` and ``release_1_0_report.txt`` (release 1.0's rebuild, likewise), ``eco_signoff_1_1.rst`` (the change order's first whole run on the 1.1 working build), ``final_signoff_report.txt`` (the sign-off command's output on the final base), ``eco_signoff_report.txt`` (its output on the change-order revision, second whole run, with our own ECO checks), ``release_check.rst`` (both revisions under the release bars, on the working build), ``unit_cells.rst`` (cells per unit and hold cells at the SRAM inputs, full
 pass 7, final database), ``first_signoff_report.txt`` and ``third_signoff_report.txt`` (the sign-off
 command's output on full passes 4 and 6), ``restitch_signoff_report.txt`` (the same on full pass 7), ``signoff.csv``
-(the main figures written by ``signoff run --record``: both revisions' from release 1.3's build), ``colusa_bpd_1_3.png`` (release 1.3's final base database), ``colusa_bpd_1_2.png`` (release 1.2's final base database) and ``colusa_bpd.png`` (an earlier final base database).
+(the main figures written by ``signoff run --record``: both revisions' from release 1.4's build), ``colusa_bpd_1_4.png`` (release 1.4's final base database), ``colusa_bpd_1_3.png`` (release 1.3's final base database), ``colusa_bpd_1_2.png`` (release 1.2's final base database) and ``colusa_bpd.png`` (an earlier final base database).

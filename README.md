@@ -7,18 +7,21 @@ leaves unconverged by GF(2) elimination, and returns one correction bit per faul
 stream. The graph and its lane schedule are loaded over a 100 MHz register ring. The block is one flat
 level, `colusa_bpd`, in ASAP7 at 1.0 GHz with 22 SRAM macros.
 
-![Layout of release 1.3, base revision, spare cells in orange](runs/colusa_bpd_1_3.png)
+![Layout of release 1.4, base revision, spare cells in orange](runs/colusa_bpd_1_4.png)
 
-The current release is 1.3, commit 6fcb7db ([runs/release_1_3.rst](runs/release_1_3.rst)), and the picture
-is its base layout. **Neither revision is signed off.** Both whole `signoff run` configurations end SIGNOFF OPEN: every check
-passes but two listed misses, the die-area goal and the slew at FF of 18 pins on one net, 2.5 ps over the
-0.32 ns limit, in both revisions ([signoff/pending](signoff/pending)). Every clock pin is within the 60 ps
-clock-slew limit (43.4 ps at most). The base carries a pool of 968 spare cells, and the change order is a
-metal-only revision that wires 146 of them and keeps every base-layer mask ([doc/plan.rst](doc/plan.rst),
-Spare cells; [doc/eco.rst](doc/eco.rst)). The clock tree stage keeps every sink within 25 um of its leaf
-buffer ([doc/plan.rst](doc/plan.rst), Clock tree). Both revisions were built from a clean checkout with an
-empty build folder, and each whole `signoff run` judged every check at commit 94a5373. The commits after
-6fcb7db add a test, documents, records and the pending list that those runs read, and change no stage's key.
+The current release is 1.4, commit 6b1ce0a ([runs/release_1_4.rst](runs/release_1_4.rst)), and the picture
+is its base layout. **Neither revision is signed off.** Both whole `signoff run` configurations end SIGNOFF
+OPEN on one listed miss, the die-area goal ([signoff/pending](signoff/pending)); every other check passes,
+`electrical` and `clocks` among them. The flow judges slew, capacitance and fanout once more after routing,
+with sign-off's extraction at SS, TT and FF, and splits the load of any net above 95% of a limit (the
+electrical stage; [doc/plan.rst](doc/plan.rst), Clock tree). The clock tree stage keeps every sink within
+25 um of its leaf buffer. The base carries a pool of 968 spare cells, and the change order is a metal-only
+revision that wires 146 of them and keeps every base-layer mask ([doc/plan.rst](doc/plan.rst), Spare cells;
+[doc/eco.rst](doc/eco.rst)). Release 1.4's build continued release 1.3's, which was built from a clean
+checkout with an empty build folder: every stage up to the hold stage kept its key and its result, and the
+flow ran from the electrical stage on. Each whole `signoff run` judged every check in a clean checkout of
+commit e68b755. The commits after 6b1ce0a add a test, documents, records and the pending list, and change no
+stage's key.
 
 ## Releases
 
@@ -30,23 +33,24 @@ A release is named by its commit, because a clone of main carries no tags.
 | 1.1 | e89c0ab | SIGNOFF OPEN on the die area only (listed) | SIGNOFF FAIL | 83.2 mW | no | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 99753dc | SIGNOFF FAIL on one clock pin's slew (both) and a stopped `routing` check (base), die area open | not run | 83.4 mW | no | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 6fcb7db | SIGNOFF OPEN on listed misses (die area, and one net's slew at FF) | not run | 83.4 mW | no | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | 6b1ce0a | SIGNOFF OPEN on the die area only (listed) | not run | 83.4 mW | no | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
-## Release 1.3 against the targets
+## Release 1.4 against the targets
 
-The figures come from the whole `signoff run` of each revision in the build of commit 6fcb7db and from our
-own checks in the same build ([runs/release_1_3.rst](runs/release_1_3.rst)). Earlier releases' figures are in
+The figures come from the whole `signoff run` of each revision in the build of commit 6b1ce0a and from our
+own checks in the same build ([runs/release_1_4.rst](runs/release_1_4.rst)). Earlier releases' figures are in
 their records.
 
 | target | specification | base | change order | run |
 |---|---|---|---|---|
-| whole `signoff run` | SIGNOFF PASS | **SIGNOFF OPEN**, 26 passed: `electrical` open on one net's slew at FF (listed, below), `goals` open on the listed die area | **SIGNOFF OPEN**, 26 passed: `electrical` open on the same net (listed), `goals` open on the listed die area | [release_1_3](runs/release_1_3.rst) |
-| setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | +55.1 ps, both modes | +54.3 ps, both modes, no swap | `signoff run` slack |
-| hold at FF | no violation, 6 ps goal | **+8.03 ps, met** | **+7.99 ps, met** | `signoff run` slack, goals |
-| hold at SS and TT | no violation | +18.7 ps, +15.3 ps | +18.7 ps, +15.2 ps | `signoff run` slack |
+| whole `signoff run` | SIGNOFF PASS | **SIGNOFF OPEN**, 27 passed: `goals` open on the listed die area | **SIGNOFF OPEN**, 27 passed: `goals` open on the listed die area | [release_1_4](runs/release_1_4.rst) |
+| setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | +54.6 ps, both modes | +54.3 ps, both modes, no swap | `signoff run` slack |
+| hold at FF | no violation, 6 ps goal | **+8.03 ps, met** | **+8.00 ps, met** | `signoff run` slack, goals |
+| hold at SS and TT | no violation | +18.8 ps, +15.2 ps | +18.8 ps, +15.2 ps | `signoff run` slack |
 | power on the workload, TT | at most 120 mW (goal) | **83.43 mW, met** | **83.44 mW, met** | `signoff run` power, goals |
 | min-sum iteration, full graph | at most 640 cycles | 592 on the workload graph | 592 on the workload graph | bench `+test=workload` |
 | peeling, per popped check | at most 8 cycles | 8 | 8 | bench `+test=workload` |
-| size | about 50,000 cells (estimate), ceiling 100,000 | 64,155 synthesized, 68,140 placed (968 spares among them) | 64,373 synthesized, 68,140 placed (the base's cells, 146 spares wired) | `signoff run` size |
+| size | about 50,000 cells (estimate), ceiling 100,000 | 64,155 synthesized, 68,141 placed (968 spares among them) | 64,373 synthesized, 68,141 placed (the base's cells, 146 spares wired) | `signoff run` size |
 | SRAM macros | 22 | 22, pins facing as planned | unchanged from the base | `scripts/sram_count.py`, `make check-layout` |
 | outline | 1.4:1, long side north | 239.652 x 171.180 um, ratio 1.4000, long side north | unchanged from the base | `make check-layout`, `signoff run` frozen |
 | die area | at most 36,900 um2 (goal) | **41,024 um2, open** | **41,024 um2, open** | `signoff run` goals, [signoff/pending](signoff/pending) |
@@ -56,7 +60,7 @@ their records.
 | scan | 16 chains, none mixing domains | 16 chains (13,738 flops) shift on the final netlist | 16 chains (13,738 flops) shift on the final netlist | `make check-scan`, `make eco-scan` |
 | four-state reset | no control output unknown after reset | none unknown | not measured | `scripts/xcheck.py` |
 | clock slew at TT | at most 60 ps | **43.4 ps at most, met** | **43.4 ps at most, met** | `signoff run` clocks |
-| slew, capacitance and fanout | within the Liberty and SDC limits | **0.3225 ns of slew at FF at 18 pins of one net, over 0.32 ns (listed)**; every other item met | **the same pins (listed)**; every other item met | `signoff run` electrical, [signoff/pending](signoff/pending) |
+| slew, capacitance and fanout | within the Liberty and SDC limits | **met**: worst slew 0.2929 ns at SS, 0.2853 ns at FF (0.32 ns limit), capacitance 13.98 of 23.04 fF | **met**: worst slew 0.2920 ns at SS, 0.2855 ns at FF | `signoff run` electrical |
 | static IR drop | at most 2% per rail | 0.51% | 0.51% | `signoff run` ir |
 | pin access at macros and boundary | no violation | 0 violations | not measured | `scripts/pin_access.py` |
 | routing | no violation | router 0 markers, no violation at sign-off | router 0 markers in one run, no violation at sign-off | `signoff run` routing |
@@ -77,14 +81,12 @@ power and the IR drop are estimates.
 
 ## What is open
 
-- Slew at FF: 18 input pins of one net of the base (`net7153`, lane 5's FIFO read pointer bit 1 behind one
-  `BUFx10`, 108 pins in a 12 by 16 um patch) see up to 0.3225 ns at FF, over the 0.32 ns limit of their
-  Liberty views, in both revisions; release 1.2's worst pin read 0.296 ns. It is listed in
-  [signoff/pending](signoff/pending). The fix splits that load in the base and makes the change order again
-  on it, a router run of each ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- The electrical stage has one repair, a split of the load; a net that a split cannot serve (a clock net, a
+  port, a single load) stops the flow with its name, and no other repair is tried
+  ([doc/plan.rst](doc/plan.rst), Clock tree). It judged one layout, release 1.4's, where it split one net.
 - `make signoff-base` exits with status 2, on the listed starting utilization (our own check); both whole
   runs end SIGNOFF OPEN on their listed misses.
-- The release bars (`make release-check`) and the six DRC `--seed` draws were not run on release 1.3. The
+- The release bars (`make release-check`) and the six DRC `--seed` draws were not run on releases 1.2 to 1.4. The
   default draw of each whole run judged 87 of the die's 432 windows with no judged marker, and
   the other windows were not judged. The draws on the 1.2 working build judged 247 and 246 windows
   ([runs/base_1_2.rst](runs/base_1_2.rst)).
@@ -129,7 +131,7 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc
 integration notes ([doc/integration.rst](doc/integration.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the reference model, the RTL at full size, the bench,
 coverage, mutants, both SDC modes, scan, the flow to GDS that `make` rebuilds, the 6 ps hold margin
-([runs/hold_eco.rst](runs/hold_eco.rst)) and both revisions' hand-off views (`make handoff`, made for release 1.3). RTL freeze is commit
+([runs/hold_eco.rst](runs/hold_eco.rst)) and both revisions' hand-off views (`make handoff`, made for release 1.4). RTL freeze is commit
 a8b75f2, and from there an RTL change needs a reason from a report, a review or a failing test.
 
 ## Change-order revision
@@ -137,7 +139,7 @@ a8b75f2, and from there an RTL change needs a reason from a report, a review or 
 The customer's change order (CTRL[4], PEEL_FORCE, the peeled-variable rule) is a second revision. Its RTL,
 model, bench and specification are `eco/change_order.patch`. `make eco` wires it from the base's spare cells
 as a metal-only revision of the final base database; releases 1.0 and 1.1 added new cells
-([doc/eco.rst](doc/eco.rst)). Release 1.3's figures stand beside the base's above, and those of earlier
+([doc/eco.rst](doc/eco.rst)). Release 1.4's figures stand beside the base's above, and those of earlier
 releases are in [doc/eco.rst](doc/eco.rst) and their records.
 
 ## Layout of the repository
@@ -192,3 +194,4 @@ make ci
 | `make spare-pool` | every spare cell with its kind, place, clock leaf and chain; fails on a spare flop below a clock gate, a split pair or lost padding |
 | `make drc-draws` | six `--seed` draws of `drc` on each revision's final GDS and the count of windows judged |
 | `make hold` | the hold stage on the routed base (threshold-voltage swaps) |
+| `make electrical` | the electrical stage on the routed base: extraction as sign-off does it, a split of each net above 95% of a slew, capacitance or fanout limit, and the check that fails on any pin over its limit |
