@@ -84,6 +84,10 @@ power and the IR drop are estimates.
 - The electrical stage has one repair, a split of the load; a net that a split cannot serve (a clock net, a
   port, a single load) stops the flow with its name, and no other repair is tried
   ([doc/plan.rst](doc/plan.rst), Clock tree). It judged one layout, release 1.4's, where it split one net.
+- The electrical check's bad-input test (`tests/checks/electrical`) uses this build's hold-stage database,
+  which holds the net that failed in release 1.3; a build whose electrical stage splits nothing gives it no
+  failing input. The check's `PROBE_WEAKEN` path (a weaker buffer on the worst pin) is not exercised: on
+  release 1.4's layout the worst pin's driver is no buffer.
 - `make signoff-base` exits with status 2, on the listed starting utilization (our own check); both whole
   runs end SIGNOFF OPEN on their listed misses.
 - The release bars (`make release-check`) and the six DRC `--seed` draws were not run on releases 1.2 to 1.4. The
