@@ -96,7 +96,8 @@ command, in the checkout                    time (UTC)     what ran
 =========================================== ============== ================================================
 
 The continuous-integration script (``.ci/run``) passed on a clean clone of commit f85b6ee with an empty home
-folder, niced beside the electrical stage's router, in 45.8 minutes.
+folder, niced beside the electrical stage's router, in 45.8 minutes, and again on commit 406d9df, which holds
+this record, in 29.4 minutes on an otherwise idle machine.
 
 Verdicts
 --------
